@@ -1,0 +1,26 @@
+// ----------------------------------------------------------------------------
+// dcr_sync.sv : Synchronizer for one asynchronous bit
+// ----------------------------------------------------------------------------
+
+module dcr_sync #(
+  parameter int STAGES = 2
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic [STAGES-1:0] stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= '0;
+    end else begin
+      stage <= {stage[STAGES-2:0], d};
+    end
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule
