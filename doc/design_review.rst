@@ -1,0 +1,178 @@
+.. ============================================================================
+.. design_review.rst : review findings and their covering tests
+.. ============================================================================
+
+==========================
+Bolsena-DCR design review
+==========================
+
+1. Method
+=========
+
+The plan was reviewed against the requirements before design work started,
+and again when the specification was written. Each finding is a case that
+fails on the plan as it stood, worked through step by step. The table below
+gives each finding, its severity, the fix now in the specification, and the
+testbench run or flow run that covers it. Bench runs are named by their
+plusargs in tb/bolsena_dcr_tb.sv.
+
+2. Findings on the plan
+=======================
+
+The first review covered operation, limits, mode changes and budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - One profile, fixed chirp error e. Writing absolute values gives
+       c = 0, 0, e, e, 0, 0, and adding to the stored set gives
+       c(n+2) = c(n+1) + e - c(n), which cycles with a period of six chirps.
+     - Serious
+     - The loader copies the set into a snapshot tied to the history buffer,
+       and the fit writes snapshot plus correction (spec 9.2, 10.4).
+     - Bench run ``test=loop``: eight chirps on one profile with a cubic
+       error, then mixed profiles.
+   * - 2
+     - u_coef_ram holds random bits at power-up, and the first ramp start
+       loads a random polynomial into the NCO.
+     - Serious
+     - Eight profile-valid flags cleared by rst_smp_n. An invalid profile
+       loads zeros (spec 9.1, 9.2).
+     - Bench run ``test=profiles`` and the sign-off gate simulations from
+       random and all-ones starts.
+   * - 3
+     - rst_ring_n alone after an odd number of writes clears the request
+       toggle, so the next write is lost and reported done. rst_smp_n alone
+       replays the held word.
+     - Serious
+     - Each reset is synchronized into the other domain and clears that
+       side's handshake. Accesses in flight end with status 0x03
+       (spec 11.3).
+     - Bench run ``test=resets``.
+   * - 4
+     - Chirps of 7,400 or 8,192 cycles put a ramp start into a running fit
+       or its write-out, and the NCO can load a half-new set.
+     - Serious
+     - Abort on buffer reuse, per-buffer sample counts, loader priority,
+       release only on the last word (spec 9.3, 10.5).
+     - Bench run ``test=short_chirps`` with the write-out sweep and the
+       store's port assertions.
+   * - 5
+     - Restarting the decimation phase at each ramp start gives gaps of 23 or
+       31 cycles for chirps of 16,391 or 16,399 cycles.
+     - Serious
+     - A free-running 16-cycle frame. Ramp start restarts only the NCO and
+       the per-chirp counters, and the frame phase is kept with the history
+       (spec 2.1, 2.2).
+     - Bench run ``test=chirp_lengths`` (output interval 16).
+   * - 6
+     - Gating the CORDIC between fits drops the end of each chirp's history.
+     - Serious
+     - The CORDIC and history writer are never gated while correction is
+       enabled (spec 11.1).
+     - Bench run ``test=workload``: 1,024 entries per chirp and the history
+       sums against the model.
+   * - 7
+     - A chain step from a ramp_capture flop at 1.5 ns to a nominal flop at
+       3.5 ns misses hold by 1.16 ns at ss in shift.
+     - Serious
+     - A lockup latch at every step from an earlier-clocked register to a
+       later-clocked one, chains ordered latest group first.
+     - Shift-mode hold in the sign-off timing run and the scan shift
+       simulation of the final netlist.
+   * - 8
+     - With the macros flush to the die edge, the port 1 tie-offs face the
+       edge and cannot be routed.
+     - Serious
+     - Both rows and the end macros stand 20 um in from the core edges.
+     - The floorplan check in CI, and routing and LVS at sign-off.
+   * - 9
+     - The chirp output budget left out uncertainty and OCV, so a register at
+       2.3 ns fails the port by 20 ps.
+     - Serious
+     - chirp_launch insertion at most 2.1 ns at ss, early tap after the mux,
+       clk_smp at the south end of the west edge, registers within 50 um of
+       their pins.
+     - Post-CTS and post-route slow-corner timing of the chirp outputs.
+   * - 10
+     - The register-to-register budget of 10.5 ns ignored clock-to-out,
+       setup and derate.
+     - Minor
+     - 9.0 ns of logic, 9.8 ns for self-loops.
+     - Placed slow-corner timing of the trial netlist.
+   * - 11
+     - An FFT link register 0.4 ns late meets the 0.6 ns spread and fails the
+       port-register window at sign-off.
+     - Minor
+     - ADC capture and FFT link registers within 0.25 ns of the mean at both
+       corners.
+     - The clock measurement script after CTS and after routing.
+
+3. Findings of the second review
+================================
+
+The second review covered the plan and requirements again, reading only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - A 32,768-cycle chirp gives 2,048 reference samples for 1,024 entries,
+       so the fit covers half the chirp and its fifth-order term explodes
+       beyond it.
+     - Serious
+     - A per-profile shift s stores one entry in 2^s blocks, the fit's time
+       base is scaled by 2^s, and writing stops when the buffer is full
+       (spec 8.3, 10.1).
+     - Bench run ``test=long_chirp``.
+   * - 13
+     - The same deviation was corrected in both the generator and the NCO,
+       so the loop swings between +E and -E.
+     - Serious
+     - One total T = P + R + correction. P is T rounded to the generator's
+       16 bits and R = T - P (spec 10.4).
+     - Bench run ``test=loop`` with the generator model applying P.
+   * - 14
+     - With one slot per profile, a ring rewrite or a fit's write-out that
+       meets a ramp start leaves the NCO a mixture of old and new words.
+     - Serious
+     - Two banks per profile, switched by the write of the last word. A ramp
+       start aborts a write-out that holds its buffer (spec 9.1, 10.5).
+     - Bench runs ``test=short_chirps`` and ``test=ring``.
+   * - 15
+     - u_coef_ram, clocked early, can change its output 1 ns after its next
+       rising edge, before nominal capture registers take it. Liberty and RTL
+       simulation both miss it.
+     - Serious
+     - Reads of u_coef_ram are captured on the macro's own early clock, then
+       passed on (spec 12). The schedule solve adds a hold bound from each
+       SRAM's next rising edge.
+     - The skew-plan comparison after routing.
+   * - 16
+     - rst_smp_n alone can reach the ring side through the acknowledge path
+       one cycle before the reset does, so a lost write is reported done.
+     - Serious
+     - Resets cross with asynchronous assertion, and the toggles take two
+       more flops than the reset. The held words have no reset (spec 11.3).
+     - Bench run ``test=resets`` sweeping the reset over each handshake
+       cycle.
+   * - 17
+     - After a credit stall the link cannot recover channel pairing or chirp
+       alignment, because two full data beats carry no marker.
+     - Serious
+     - Frames of three beats with a header, sent whole or dropped whole and
+       counted, never queued (spec 7).
+     - Bench run ``test=credit_stall``.
