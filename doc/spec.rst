@@ -119,7 +119,9 @@ they are zero. A ramp start with NCO_RUN clear restarts nothing in the NCO.
 The widths cover chirps up to 131,072 samples. A forward-difference
 evaluation is exact in integers, so the only error is the rounding of the
 start values, and a rounding of half an LSB in Dk grows to at most 2^-12 of a
-cycle over 2^17 samples.
+cycle over 2^17 samples. The per-term truncation of the conversion in
+section 10.3 adds up to 1e-3 cycle at the end of a 2^17-sample chirp (s = 3)
+and much less for shorter chirps.
 
 Each accumulator completes in one cycle, because pipelining it would change
 the polynomial. The table address is taken from the phase register, not from
@@ -269,7 +271,9 @@ sign-extended to 32 bits, for k = 0 up to 1,023. Writing stops when the buffer
 is full or the chirp ends, so a chirp of up to 16,384 x 2^s samples is covered
 whole. With each buffer the count N of entries written, the frame phase rho,
 the profile p and the shift s are kept. HIST_COUNT and HIST_SUM (the sum of
-the written words modulo 2^32) are readable for each buffer.
+the written words modulo 2^32) are readable for each buffer. They follow the
+writes of the buffer's current chirp and restart when that chirp's first
+block arrives.
 
 A buffer closes when its chirp's last block has been written or when it is
 full. The fit of a closed buffer starts as soon as the estimator is free.
@@ -356,7 +360,18 @@ The fit runs FIT_PASSES passes (1 to 4). If every weight of pass 1 is 4,
 its solution would equal that of pass 0, so the fit ends there with the
 coefficients of pass 0 and solves no more. FIT_DEVIATION records the largest
 |d(k)| of the buffer, and FIT_RESIDUAL the largest |r(k)| of the last pass
-that formed residuals (zero when only pass 0 ran).
+that formed residuals (zero when only pass 0 ran), saturating at 0x3FFFF.
+When the fit ends early after pass 1, FIT_PASSES_RUN reads 2 and
+FIT_RESIDUAL holds the largest residual of pass 1. The three status values
+change only at a commit. A buffer with fewer than 64 entries is counted in
+FIT_SKIPS when the estimator takes it, before any pass.
+
+A chirp that covers less than about three quarters of 16,384 x 2^s samples
+leaves part of the range of v empty, and its normal equations are then near
+singular. Its fit normally ends at a pivot D(j) <= 0 and is counted in
+FIT_SKIPS, so such chirps keep their set unchanged. The truncations of the
+powers and of the B terms bias the fitted curve by about 10 LSB of d on a
+full buffer, which is well inside the loop's noise.
 
 10.2 Solve
 ----------
@@ -418,7 +433,10 @@ A fit holds its buffer and snapshot from its start until its commit. An
 accepted ramp start whose chirp will fill a buffer that a fit holds, or a
 clear of CORR_EN, aborts that fit: nothing of it is committed, and FIT_ABORTS
 counts it. A buffer that closes while the estimator is busy waits, and is
-dropped and counted as aborted if its buffer is reused first.
+dropped and counted as aborted if its buffer is reused first. A ramp start
+that reuses a buffer whose previous chirp has not yet closed, which only a
+chirp shorter than the datapath latency can cause, drops that chirp's fit
+and counts it in FIT_ABORTS.
 
 10.6 Budget
 -----------

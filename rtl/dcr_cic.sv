@@ -16,4 +16,190 @@ module dcr_cic (
   output logic [23:0] out_tag
 );
 
+  // The last sample of block b is in smp when the frame phase is 15. It is
+  // at this input two cycles later and leaves the third integrator five
+  // cycles later, so the combs run at phases 4, 5 and 6 and the block is
+  // given out at phase 7.
+  localparam logic [3:0] COMB_PHASE  = 4'd4;
+  localparam logic [3:0] SECOND_PHASE = 4'd5;
+  localparam logic [3:0] THIRD_PHASE = 4'd6;
+
+  // ==========================================================================
+  // Frame
+  // ==========================================================================
+
+  // Frame phase of the stream sample now in smp. Stream sample 0 is in smp
+  // one cycle after the first clocked edge, hence the reset value. The cycle
+  // before that edge ends no block.
+  logic [3:0] frame_phase;
+  logic       clocked;
+  logic       block_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_phase <= 4'd15;
+      clocked     <= 1'b0;
+    end else begin
+      frame_phase <= frame_phase + 4'd1;
+      clocked     <= 1'b1;
+    end
+  end
+
+  assign block_end = clocked && (frame_phase == 4'd15);
+
+  // ==========================================================================
+  // Chirp tag
+  // ==========================================================================
+
+  // sync marks chirp sample 0 in smp. Block j = 0 is the block holding it,
+  // so a sync is held until the end of its block.
+  logic        pending;
+  logic [2:0]  pending_profile;
+  logic [3:0]  pending_rho;
+  logic        new_chirp;
+  logic [2:0]  new_profile;
+  logic [3:0]  new_rho;
+  logic        started;
+  logic [2:0]  chirp_profile;
+  logic [3:0]  chirp_rho;
+  logic [15:0] block_index;
+
+  assign new_chirp   = sync || pending;
+  assign new_profile = sync ? sync_profile : pending_profile;
+  assign new_rho     = sync ? ~frame_phase : pending_rho;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending         <= 1'b0;
+      pending_profile <= '0;
+      pending_rho     <= '0;
+    end else if (block_end) begin
+      pending         <= 1'b0;
+    end else if (sync) begin
+      pending         <= 1'b1;
+      pending_profile <= sync_profile;
+      pending_rho     <= ~frame_phase;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started       <= 1'b0;
+      chirp_profile <= '0;
+      chirp_rho     <= '0;
+      block_index   <= '0;
+    end else if (block_end) begin
+      started <= 1'b1;
+      if (new_chirp) begin
+        chirp_profile <= new_profile;
+        chirp_rho     <= new_rho;
+        block_index   <= '0;
+      end else if (started && block_index != 16'hFFFF) begin
+        block_index   <= block_index + 16'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Integrators
+  // ==========================================================================
+
+  // Modulo 2^28, one stage per cycle
+  logic [27:0] level1 [2];
+  logic [27:0] level2 [2];
+  logic [27:0] level3 [2];
+  logic [27:0] sample [2];
+
+  assign sample[0] = 28'($signed(in_i));
+  assign sample[1] = 28'($signed(in_q));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 2; k++) begin
+        level1[k] <= '0;
+        level2[k] <= '0;
+        level3[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        level1[k] <= level1[k] + sample[k];
+        level2[k] <= level2[k] + level1[k];
+        level3[k] <= level3[k] + level2[k];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Combs
+  // ==========================================================================
+
+  logic [27:0] last_level [2];
+  logic [27:0] comb1      [2];
+  logic [27:0] last_comb1 [2];
+  logic [27:0] comb2      [2];
+  logic [27:0] last_comb2 [2];
+  logic [27:0] comb3      [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 2; k++) begin
+        last_level[k] <= '0;
+        comb1[k]      <= '0;
+      end
+    end else if (frame_phase == COMB_PHASE) begin
+      for (int k = 0; k < 2; k++) begin
+        last_level[k] <= level3[k];
+        comb1[k]      <= level3[k] - last_level[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 2; k++) begin
+        last_comb1[k] <= '0;
+        comb2[k]      <= '0;
+      end
+    end else if (frame_phase == SECOND_PHASE) begin
+      for (int k = 0; k < 2; k++) begin
+        last_comb1[k] <= comb1[k];
+        comb2[k]      <= comb1[k] - last_comb1[k];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      comb3[k] = comb2[k] - last_comb2[k];
+    end
+  end
+
+  // ==========================================================================
+  // Output
+  // ==========================================================================
+
+  // The gain of 4,096 is removed by taking the upper 16 bits. Outputs and
+  // tag hold for the whole frame, which the FIR relies on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 2; k++) begin
+        last_comb2[k] <= '0;
+      end
+      out_valid <= 1'b0;
+      out_i     <= '0;
+      out_q     <= '0;
+      out_tag   <= '0;
+    end else if (frame_phase == THIRD_PHASE) begin
+      for (int k = 0; k < 2; k++) begin
+        last_comb2[k] <= comb2[k];
+      end
+      out_valid <= started;
+      out_i     <= comb3[0][27:12];
+      out_q     <= comb3[1][27:12];
+      out_tag   <= {chirp_profile, chirp_rho, block_index == 16'd0, block_index};
+    end else begin
+      out_valid <= 1'b0;
+    end
+  end
+
 endmodule

@@ -8,7 +8,10 @@ module dcr_fir #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  // Taps above the centre are not used for shorter filters
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [191:0] fir_coef,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         in_valid,
   input  logic [79:0]  in_i,
   input  logic [79:0]  in_q,
@@ -20,5 +23,294 @@ module dcr_fir #(
   output logic [23:0]  out_tag_rx,
   output logic [23:0]  out_tag_ref
 );
+
+  // Products are numbered k = HALF * stream + tap and handed out in order,
+  // SLOTS to each multiplier. Since SLOTS >= HALF, a stream meets at most
+  // two multipliers and never two in one slot.
+  localparam int STREAMS     = 10;
+  localparam int HALF        = (FIR_TAPS + 1) / 2;
+  localparam int PRODUCTS    = STREAMS * HALF;
+  localparam int MULTIPLIERS = (PRODUCTS + 15) / 16;
+  localparam int SLOTS       = (PRODUCTS + MULTIPLIERS - 1) / MULTIPLIERS;
+  localparam int LINE        = FIR_TAPS - 1;
+  localparam int ACC_WIDTH   = 37;
+
+  localparam logic [ACC_WIDTH-1:0] ROUNDING = ACC_WIDTH'(1 << 14);
+
+  function automatic logic [15:0] slot_mask(input int first, input int last);
+    logic [15:0] mask;
+    mask = '0;
+    for (int n = first; n <= last; n++) begin
+      mask[n] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  // ==========================================================================
+  // Frame slots
+  // ==========================================================================
+
+  // Slot 0 is the cycle of in_valid. The CIC holds its outputs for the
+  // whole frame, so tap 0 is read from the input and a block enters the
+  // delay line only in slot 15, as the next one arrives.
+  logic [3:0] slot_count;
+  logic [3:0] slot;
+  logic       running;
+  logic       issue;
+  logic       shift_enable;
+
+  assign slot = in_valid ? 4'd0 : slot_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_count <= '0;
+      running    <= 1'b0;
+    end else begin
+      slot_count <= slot + 4'd1;
+      if (in_valid) begin
+        running <= 1'b1;
+      end
+    end
+  end
+
+  assign issue        = (in_valid || running) && (5'(slot) < 5'(SLOTS));
+  assign shift_enable = running && (slot == 4'd15);
+
+  // ==========================================================================
+  // Delay lines
+  // ==========================================================================
+
+  logic        line_clk;
+  logic [15:0] line       [STREAMS][LINE];
+  logic [15:0] stream_in  [STREAMS];
+  logic [15:0] samples    [STREAMS][FIR_TAPS];
+  logic [23:0] held_tag_rx;
+  logic [23:0] held_tag_ref;
+
+  dcr_clock_gate u_line_cg (
+    .clk         (clk),
+    .enable      (shift_enable),
+    .test_enable (scan_en),
+    .gclk        (line_clk)
+  );
+
+  // Streams 0 to 4 are I of channels 0 to 4, streams 5 to 9 their Q
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      stream_in[c]     = in_i[16*c +: 16];
+      stream_in[c + 5] = in_q[16*c +: 16];
+    end
+  end
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        for (int t = 0; t < LINE; t++) begin
+          line[s][t] <= '0;
+        end
+      end
+      held_tag_rx  <= '0;
+      held_tag_ref <= '0;
+    end else begin
+      for (int s = 0; s < STREAMS; s++) begin
+        line[s][0] <= stream_in[s];
+        for (int t = 1; t < LINE; t++) begin
+          line[s][t] <= line[s][t-1];
+        end
+      end
+      held_tag_rx  <= in_tag_rx;
+      held_tag_ref <= in_tag_ref;
+    end
+  end
+
+  // samples[s][t] is o(b - t) during the frame of block b
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      samples[s][0] = stream_in[s];
+      for (int t = 1; t < FIR_TAPS; t++) begin
+        samples[s][t] = line[s][t-1];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Multipliers
+  // ==========================================================================
+
+  logic [32:0] product [MULTIPLIERS];
+  logic [3:0]  slot1;
+  logic [3:0]  slot2;
+  logic [3:0]  slot3;
+  logic        valid1;
+  logic        valid2;
+  logic        valid3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot1  <= '0;
+      slot2  <= '0;
+      slot3  <= '0;
+      valid1 <= 1'b0;
+      valid2 <= 1'b0;
+      valid3 <= 1'b0;
+    end else begin
+      slot1  <= slot;
+      slot2  <= slot1;
+      slot3  <= slot2;
+      valid1 <= issue;
+      valid2 <= valid1;
+      valid3 <= valid2;
+    end
+  end
+
+  for (genvar g = 0; g < MULTIPLIERS; g++) begin : g_mult
+
+    // Operand schedule
+    logic [15:0] choice_near [16];
+    logic [15:0] choice_far  [16];
+    logic [15:0] choice_tap  [16];
+
+    for (genvar n = 0; n < 16; n++) begin : g_slot
+      localparam int K = g * SLOTS + n;
+      localparam int S = K / HALF;
+      localparam int M = K % HALF;
+      if (n < SLOTS && K < PRODUCTS) begin : g_used
+        assign choice_near[n] = samples[S][M];
+        assign choice_tap[n]  = fir_coef[16*M +: 16];
+        if (M == HALF - 1) begin : g_centre
+          assign choice_far[n] = '0;
+        end else begin : g_pair
+          assign choice_far[n] = samples[S][FIR_TAPS-1-M];
+        end
+      end else begin : g_idle
+        assign choice_near[n] = '0;
+        assign choice_far[n]  = '0;
+        assign choice_tap[n]  = '0;
+      end
+    end
+
+    // Select and fold
+    logic signed [16:0] folded;
+    logic signed [15:0] tap;
+    logic signed [24:0] part_high;
+    logic signed [24:0] part_low;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        folded <= '0;
+        tap    <= '0;
+      end else if (issue) begin
+        folded <= $signed({choice_near[slot][15], choice_near[slot]})
+                + $signed({choice_far[slot][15], choice_far[slot]});
+        tap    <= choice_tap[slot];
+      end
+    end
+
+    // Upper and lower byte of the tap, 17 x 8 each
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        part_high <= '0;
+        part_low  <= '0;
+      end else begin
+        part_high <= folded * $signed(tap[15:8]);
+        part_low  <= folded * $signed({1'b0, tap[7:0]});
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        product[g] <= '0;
+      end else begin
+        product[g] <= (33'(part_high) <<< 8) + 33'(part_low);
+      end
+    end
+
+  end
+
+  // ==========================================================================
+  // Accumulators
+  // ==========================================================================
+
+  logic [ACC_WIDTH-1:0] accumulator [STREAMS];
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_acc
+
+    // A stream's products run from multiplier EARLY at slot EARLY_FIRST
+    // into multiplier LATE from slot 0, which comes first in time.
+    localparam int FIRST_K     = s * HALF;
+    localparam int LAST_K      = s * HALF + HALF - 1;
+    localparam int EARLY       = FIRST_K / SLOTS;
+    localparam int LATE        = LAST_K / SLOTS;
+    localparam int EARLY_FIRST = FIRST_K - EARLY * SLOTS;
+    localparam int EARLY_LAST  = (LATE == EARLY) ? LAST_K - EARLY * SLOTS : SLOTS - 1;
+    localparam int LATE_LAST   = LAST_K - LATE * SLOTS;
+    localparam int FIRST_SLOT  = (LATE == EARLY) ? EARLY_FIRST : 0;
+
+    localparam logic [15:0] EARLY_SLOTS = slot_mask(EARLY_FIRST, EARLY_LAST);
+    localparam logic [15:0] LATE_SLOTS  = (LATE == EARLY) ? 16'd0 : slot_mask(0, LATE_LAST);
+
+    logic                 from_early;
+    logic                 from_late;
+    logic [ACC_WIDTH-1:0] base;
+    logic [ACC_WIDTH-1:0] term;
+
+    assign from_early = EARLY_SLOTS[slot3];
+    assign from_late  = LATE_SLOTS[slot3];
+    assign base       = (slot3 == 4'(FIRST_SLOT)) ? ROUNDING : accumulator[s];
+    assign term       = from_late ? ACC_WIDTH'($signed(product[LATE])) : ACC_WIDTH'($signed(product[EARLY]));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        accumulator[s] <= '0;
+      end else if (valid3 && (from_early || from_late)) begin
+        accumulator[s] <= base + term;
+      end
+    end
+
+  end
+
+  // ==========================================================================
+  // Output
+  // ==========================================================================
+
+  logic finish;
+
+  function automatic logic [15:0] round_saturate(input logic signed [ACC_WIDTH-16:0] scaled);
+    if (scaled > 32767) begin
+      return 16'h7FFF;
+    end else if (scaled < -32768) begin
+      return 16'h8000;
+    end else begin
+      return scaled[15:0];
+    end
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finish <= 1'b0;
+    end else begin
+      finish <= valid3 && (slot3 == 4'(SLOTS - 1));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid   <= 1'b0;
+      out_i       <= '0;
+      out_q       <= '0;
+      out_tag_rx  <= '0;
+      out_tag_ref <= '0;
+    end else begin
+      out_valid <= finish;
+      if (finish) begin
+        for (int c = 0; c < 5; c++) begin
+          out_i[16*c +: 16] <= round_saturate(accumulator[c][ACC_WIDTH-1:15]);
+          out_q[16*c +: 16] <= round_saturate(accumulator[c + 5][ACC_WIDTH-1:15]);
+        end
+        out_tag_rx  <= held_tag_rx;
+        out_tag_ref <= held_tag_ref;
+      end
+    end
+  end
 
 endmodule

@@ -66,4 +66,90 @@ module dcr_ring #(
   input  logic [31:0]  hist_sum_b
 );
 
+  logic        request_write;
+  logic [15:0] request_address;
+  logic [31:0] request_data;
+  logic        request_toggle;
+  logic        response_toggle;
+  logic [1:0]  response_status;
+  logic [31:0] response_data;
+
+  // ==========================================================================
+  // clk_ring side
+  // ==========================================================================
+
+  dcr_ring_frame u_frame (
+    .clk             (clk_ring),
+    .rst_n           (rst_ring_n),
+    .smp_rst_n       (smp_rst_n_ring),
+    .ring_in_data    (ring_in_data),
+    .ring_in_frame   (ring_in_frame),
+    .ring_out_data   (ring_out_data),
+    .ring_out_frame  (ring_out_frame),
+    .request_write   (request_write),
+    .request_address (request_address),
+    .request_data    (request_data),
+    .request_toggle  (request_toggle),
+    .response_toggle (response_toggle),
+    .response_status (response_status),
+    .response_data   (response_data)
+  );
+
+  // ==========================================================================
+  // clk_smp side
+  // ==========================================================================
+
+  dcr_ring_regs #(
+    .FIR_TAPS (FIR_TAPS)
+  ) u_regs (
+    .clk             (clk_smp),
+    .rst_n           (rst_smp_n),
+    .ring_rst_n      (ring_rst_n_smp),
+    .request_write   (request_write),
+    .request_address (request_address),
+    .request_data    (request_data),
+    .request_toggle  (request_toggle),
+    .response_toggle (response_toggle),
+    .response_status (response_status),
+    .response_data   (response_data),
+    .nco_run         (nco_run),
+    .corr_en         (corr_en),
+    .fit_passes      (fit_passes),
+    .if_word         (if_word),
+    .ref_slope       (ref_slope),
+    .fit_thresh      (fit_thresh),
+    .profile_cfg     (profile_cfg),
+    .fir_coef        (fir_coef),
+    .tbl_req         (tbl_req),
+    .tbl_we          (tbl_we),
+    .tbl_addr        (tbl_addr),
+    .tbl_wdata       (tbl_wdata),
+    .tbl_done        (tbl_done),
+    .tbl_refused     (tbl_refused),
+    .tbl_rdata       (tbl_rdata),
+    .cs_ring_req     (cs_ring_req),
+    .cs_ring_we      (cs_ring_we),
+    .cs_ring_addr    (cs_ring_addr),
+    .cs_ring_wdata   (cs_ring_wdata),
+    .cs_ring_done    (cs_ring_done),
+    .cs_ring_status  (cs_ring_status),
+    .cs_ring_rdata   (cs_ring_rdata),
+    .fit_busy        (fit_busy),
+    .last_buf        (last_buf),
+    .profile_valid   (profile_valid),
+    .fit_done_pulse  (fit_done_pulse),
+    .fit_abort_pulse (fit_abort_pulse),
+    .fit_skip_pulse  (fit_skip_pulse),
+    .fit_deviation   (fit_deviation),
+    .fit_residual    (fit_residual),
+    .fit_passes_run  (fit_passes_run),
+    .link_drop_pulse (link_drop_pulse),
+    .ramp_pulse      (ramp_pulse),
+    .ramp_ignored    (ramp_ignored),
+    .hist_count_a    (hist_count_a),
+    .hist_sum_a      (hist_sum_a),
+    .hist_count_b    (hist_count_b),
+    .hist_sum_b      (hist_sum_b)
+  );
+
 endmodule
