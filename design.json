@@ -12,10 +12,15 @@
     "rtl/dcr_fir.sv",
     "rtl/dcr_history.sv",
     "rtl/dcr_irls.sv",
+    "rtl/dcr_irls_divider.sv",
+    "rtl/dcr_irls_mult.sv",
+    "rtl/dcr_irls_pass.sv",
     "rtl/dcr_mixer.sv",
     "rtl/dcr_nco.sv",
     "rtl/dcr_reset_sync.sv",
     "rtl/dcr_ring.sv",
+    "rtl/dcr_ring_frame.sv",
+    "rtl/dcr_ring_regs.sv",
     "rtl/dcr_sincos_table.sv",
     "rtl/dcr_sram_256x32.sv",
     "rtl/dcr_sram_512x32.sv",
@@ -77,7 +82,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/sdc/bolsena_dcr_func.sdc"
+      "flow/sdc/func.sdc"
     ]
   },
   "goal": {

@@ -18,11 +18,8 @@ module dcr_cic (
 
   // The last sample of block b is in smp when the frame phase is 15. It is
   // at this input two cycles later and leaves the third integrator five
-  // cycles later, so the combs run at phases 4, 5 and 6 and the block is
-  // given out at phase 7.
-  localparam logic [3:0] COMB_PHASE  = 4'd4;
-  localparam logic [3:0] SECOND_PHASE = 4'd5;
-  localparam logic [3:0] THIRD_PHASE = 4'd6;
+  // cycles later, so the combs start at phase 4.
+  localparam logic [3:0] COMB_PHASE = 4'd4;
 
   // ==========================================================================
   // Frame
@@ -133,44 +130,59 @@ module dcr_cic (
   // Combs
   // ==========================================================================
 
-  logic [27:0] last_level [2];
-  logic [27:0] comb1      [2];
-  logic [27:0] last_comb1 [2];
-  logic [27:0] comb2      [2];
-  logic [27:0] last_comb2 [2];
-  logic [27:0] comb3      [2];
+  // One subtractor serves the six comb stages in phases 4 to 9. The comb
+  // states form a ring whose head is always the stage being computed, so
+  // the ring shifts instead of needing a select.
+  localparam int STAGES = 6;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < 2; k++) begin
-        last_level[k] <= '0;
-        comb1[k]      <= '0;
-      end
-    end else if (frame_phase == COMB_PHASE) begin
-      for (int k = 0; k < 2; k++) begin
-        last_level[k] <= level3[k];
-        comb1[k]      <= level3[k] - last_level[k];
-      end
-    end
-  end
+  logic [27:0] comb_state [STAGES];
+  logic [27:0] held_q;
+  logic [27:0] comb_work;
+  logic [27:0] comb_operand;
+  logic [27:0] comb_difference;
+  logic [15:0] result_i;
+  logic [3:0]  comb_step;
+  logic        comb_active;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < 2; k++) begin
-        last_comb1[k] <= '0;
-        comb2[k]      <= '0;
-      end
-    end else if (frame_phase == SECOND_PHASE) begin
-      for (int k = 0; k < 2; k++) begin
-        last_comb1[k] <= comb1[k];
-        comb2[k]      <= comb1[k] - last_comb1[k];
-      end
-    end
-  end
+  assign comb_step       = frame_phase - COMB_PHASE;
+  assign comb_active     = comb_step < 4'(STAGES);
+  assign comb_difference = comb_operand - comb_state[0];
 
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      comb3[k] = comb2[k] - last_comb2[k];
+    case (comb_step)
+      4'd0:    comb_operand = level3[0];
+      4'd3:    comb_operand = held_q;
+      default: comb_operand = comb_work;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < STAGES; k++) begin
+        comb_state[k] <= '0;
+      end
+      comb_work <= '0;
+    end else if (comb_active) begin
+      for (int k = 0; k < STAGES - 1; k++) begin
+        comb_state[k] <= comb_state[k+1];
+      end
+      comb_state[STAGES-1] <= comb_operand;
+      comb_work            <= comb_difference;
+    end
+  end
+
+  // The Q level of the block end is kept until its turn
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_q   <= '0;
+      result_i <= '0;
+    end else begin
+      if (comb_step == 4'd0) begin
+        held_q <= level3[1];
+      end
+      if (comb_step == 4'd2) begin
+        result_i <= comb_difference[27:12];
+      end
     end
   end
 
@@ -182,20 +194,14 @@ module dcr_cic (
   // tag hold for the whole frame, which the FIR relies on.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < 2; k++) begin
-        last_comb2[k] <= '0;
-      end
       out_valid <= 1'b0;
       out_i     <= '0;
       out_q     <= '0;
       out_tag   <= '0;
-    end else if (frame_phase == THIRD_PHASE) begin
-      for (int k = 0; k < 2; k++) begin
-        last_comb2[k] <= comb2[k];
-      end
+    end else if (comb_step == 4'(STAGES - 1)) begin
       out_valid <= started;
-      out_i     <= comb3[0][27:12];
-      out_q     <= comb3[1][27:12];
+      out_i     <= result_i;
+      out_q     <= comb_difference[27:12];
       out_tag   <= {chirp_profile, chirp_rho, block_index == 16'd0, block_index};
     end else begin
       out_valid <= 1'b0;

@@ -68,24 +68,20 @@ module dcr_coef_store (
   logic [7:0] set_valid;
   logic       commit;
   logic [3:0] commit_set;
-  logic       commit_last;
 
   assign profile_valid = set_valid;
 
-  // A commit makes the bank it wrote active. The cycle after a commit is
-  // kept free of estimator and ring accesses, whose addresses were formed
-  // from the old bank bits.
+  // A commit makes the bank it wrote active. Estimator and ring addresses
+  // are formed a cycle ahead from these bits, but the cycle after a commit
+  // always goes to the chirp writer or the loader, so no stale address
+  // reaches the port.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_bank <= 8'd0;
       set_valid   <= 8'd0;
-      commit_last <= 1'b0;
-    end else begin
-      if (commit) begin
-        active_bank[commit_set[3:1]] <= commit_set[0];
-        set_valid[commit_set[3:1]]   <= 1'b1;
-      end
-      commit_last <= commit;
+    end else if (commit) begin
+      active_bank[commit_set[3:1]] <= commit_set[0];
+      set_valid[commit_set[3:1]]   <= 1'b1;
     end
   end
 
@@ -118,9 +114,9 @@ module dcr_coef_store (
   // The loader owns the port from the ramp start to its last write
   assign loader_holds  = ramp_pulse | load_run;
   assign use_loader    = load_read | load_write;
-  assign use_estimator = ~loader_holds & ~commit_last & corr_en & estimator_pending & cs_req;
+  assign use_estimator = ~loader_holds & corr_en & estimator_pending & cs_req;
   assign use_writer    = ~loader_holds & ~use_estimator & writer_busy;
-  assign use_ring      = ~loader_holds & ~commit_last & ~use_estimator & ~use_writer & ring_pending;
+  assign use_ring      = ~loader_holds & ~use_estimator & ~use_writer & ring_pending;
 
   assign cs_gnt = use_estimator;
 

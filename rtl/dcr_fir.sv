@@ -37,6 +37,26 @@ module dcr_fir #(
 
   localparam logic [ACC_WIDTH-1:0] ROUNDING = ACC_WIDTH'(1 << 14);
 
+  // Sign extension of the eight Booth rows, folded into one constant
+  function automatic logic [32:0] extension_constant();
+    logic [32:0] total;
+    total = '0;
+    for (int i = 0; i < 8; i++) begin
+      total = total - (33'(1) << (2 * i + 17));
+    end
+    return total;
+  endfunction
+
+  localparam logic [32:0] EXTENSION = extension_constant();
+
+  function automatic logic [65:0] carry_save(input logic [32:0] a, input logic [32:0] b, input logic [32:0] c);
+    logic [32:0] sum;
+    logic [32:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
   function automatic logic [15:0] slot_mask(input int first, input int last);
     logic [15:0] mask;
     mask = '0;
@@ -190,30 +210,67 @@ module dcr_fir #(
     end
 
     // Select and fold
-    logic signed [16:0] folded;
-    logic signed [15:0] tap;
-    logic signed [24:0] part_high;
-    logic signed [24:0] part_low;
+    logic [16:0] folded;
+    logic [15:0] tap;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         folded <= '0;
         tap    <= '0;
       end else if (issue) begin
-        folded <= $signed({choice_near[slot][15], choice_near[slot]})
-                + $signed({choice_far[slot][15], choice_far[slot]});
+        folded <= {choice_near[slot][15], choice_near[slot]} + {choice_far[slot][15], choice_far[slot]};
         tap    <= choice_tap[slot];
       end
     end
 
-    // Upper and lower byte of the tap, 17 x 8 each
+    // Booth digits of the tap
+    logic [7:0]  digit_one;
+    logic [7:0]  digit_two;
+    logic [7:0]  digit_negative;
+    logic [16:0] tap_extended;
+
+    assign tap_extended = {tap, 1'b0};
+
+    always_comb begin
+      for (int i = 0; i < 8; i++) begin
+        digit_one[i]      = tap_extended[2*i+1] ^ tap_extended[2*i];
+        digit_two[i]      = (tap_extended[2*i+2] & ~tap_extended[2*i+1] & ~tap_extended[2*i])
+                          | (~tap_extended[2*i+2] & tap_extended[2*i+1] & tap_extended[2*i]);
+        digit_negative[i] = tap_extended[2*i+2];
+      end
+    end
+
+    // Eight rows and the correction row to a sum and a carry word
+    logic [32:0] rows   [9];
+    logic [32:0] level1 [6];
+    logic [32:0] level2 [4];
+    logic [32:0] level3 [2];
+    logic [32:0] product_sum;
+    logic [32:0] product_carry;
+    logic [17:0] selected [8];
+
+    always_comb begin
+      rows[8] = EXTENSION;
+      for (int i = 0; i < 8; i++) begin
+        selected[i] = ({18{digit_one[i]}} & {folded[16], folded}) | ({18{digit_two[i]}} & {folded, 1'b0});
+        selected[i] = selected[i] ^ {18{digit_negative[i]}};
+        rows[i]     = 33'({~selected[i][17], selected[i][16:0]}) << (2 * i);
+        rows[8][2*i] = digit_negative[i];
+      end
+      {level1[1], level1[0]} = carry_save(rows[0], rows[1], rows[2]);
+      {level1[3], level1[2]} = carry_save(rows[3], rows[4], rows[5]);
+      {level1[5], level1[4]} = carry_save(rows[6], rows[7], rows[8]);
+      {level2[1], level2[0]} = carry_save(level1[0], level1[1], level1[2]);
+      {level2[3], level2[2]} = carry_save(level1[3], level1[4], level1[5]);
+      {level3[1], level3[0]} = carry_save(level2[0], level2[1], level2[2]);
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        part_high <= '0;
-        part_low  <= '0;
+        product_sum   <= '0;
+        product_carry <= '0;
       end else begin
-        part_high <= folded * $signed(tap[15:8]);
-        part_low  <= folded * $signed({1'b0, tap[7:0]});
+        {product_carry, product_sum} <= carry_save(level3[0], level3[1], level2[3]);
       end
     end
 
@@ -221,7 +278,7 @@ module dcr_fir #(
       if (!rst_n) begin
         product[g] <= '0;
       end else begin
-        product[g] <= (33'(part_high) <<< 8) + 33'(part_low);
+        product[g] <= product_sum + product_carry;
       end
     end
 

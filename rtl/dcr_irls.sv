@@ -334,6 +334,7 @@ module dcr_irls #(
   logic               div_done;
   logic signed [55:0] div_quotient;
   logic               div_idle;
+  logic               div_to_coef_next;
   logic               div_to_coef;
   logic [3:0]         div_target;
 
@@ -342,6 +343,7 @@ module dcr_irls #(
     .rst_n    (rst_n),
     .kill     (kill),
     .start    (div_start),
+    .narrow   (!div_to_coef_next),
     .dividend (div_dividend),
     .divisor  (div_divisor),
     .busy     (div_busy),
@@ -349,7 +351,9 @@ module dcr_irls #(
     .quotient (div_quotient)
   );
 
-  assign div_idle = !div_busy && !div_done;
+  // The quotient is written at the end of the done cycle, before any reader
+  assign div_idle         = !div_busy;
+  assign div_to_coef_next = (state == ST_BACK_DIV);
 
   // ==========================================================================
   // Product operands

@@ -15,28 +15,100 @@ module dcr_mixer (
   // The LO of a sample reaches lo_cos and lo_sin in the same cycle as the
   // sample reaches x, so the sample needs no delay here.
 
+  // x * (-32768) with x = -2048 is +2^27, so products are 29 bits wide
+  localparam int WIDTH  = 29;
+  localparam int DIGITS = 6;
+
+  // Sign extension of the Booth rows, folded into one constant
+  function automatic logic [WIDTH-1:0] extension_constant();
+    logic [WIDTH-1:0] total;
+    total = '0;
+    for (int i = 0; i < DIGITS; i++) begin
+      total = total - (WIDTH'(1) << (2 * i + 16));
+    end
+    return total;
+  endfunction
+
+  localparam logic [WIDTH-1:0] EXTENSION = extension_constant();
+
+  // ==========================================================================
+  // Booth digits of the sample
+  // ==========================================================================
+
+  // Radix 4: digit i is -2 x[2i+1] + x[2i] + x[2i-1]. The Q product takes
+  // every digit negated, which gives -(x * s) directly.
+  logic [DIGITS-1:0] digit_one;
+  logic [DIGITS-1:0] digit_two;
+  logic [DIGITS-1:0] digit_negative;
+  logic [12:0]       x_extended;
+
+  assign x_extended = {x, 1'b0};
+
+  always_comb begin
+    for (int i = 0; i < DIGITS; i++) begin
+      digit_one[i]      = x_extended[2*i+1] ^ x_extended[2*i];
+      digit_two[i]      = (x_extended[2*i+2] & ~x_extended[2*i+1] & ~x_extended[2*i])
+                        | (~x_extended[2*i+2] & x_extended[2*i+1] & x_extended[2*i]);
+      digit_negative[i] = x_extended[2*i+2];
+    end
+  end
+
   // ==========================================================================
   // Partial products
   // ==========================================================================
 
-  // Each LO word is split into a signed upper byte and an unsigned lower
-  // byte, so that one stage holds only a 12 x 8 product.
-  logic signed [19:0] cos_high;
-  logic signed [19:0] cos_low;
-  logic signed [19:0] sin_high;
-  logic signed [19:0] sin_low;
+  function automatic logic [2*WIDTH-1:0] carry_save(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b,
+                                                    input logic [WIDTH-1:0] c);
+    logic [WIDTH-1:0] sum;
+    logic [WIDTH-1:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // Six Booth rows, their sign corrections and the extension constant,
+  // reduced to a sum and a carry word in four full-adder levels
+  function automatic logic [2*WIDTH-1:0] booth_product(input logic [15:0] multiplicand,
+                                                       input logic        negate);
+    logic [WIDTH-1:0] rows [DIGITS+1];
+    logic [16:0]      doubled;
+    logic [16:0]      single;
+    logic [16:0]      selected;
+    logic             negative;
+    logic [WIDTH-1:0] level1 [4];
+    logic [WIDTH-1:0] level2 [2];
+    logic [WIDTH-1:0] level3 [2];
+    single  = {multiplicand[15], multiplicand};
+    doubled = {multiplicand, 1'b0};
+    rows[DIGITS] = EXTENSION;
+    for (int i = 0; i < DIGITS; i++) begin
+      negative = digit_negative[i] ^ negate;
+      selected = ({17{digit_one[i]}} & single) | ({17{digit_two[i]}} & doubled);
+      selected = selected ^ {17{negative}};
+      rows[i]  = WIDTH'({~selected[16], selected[15:0]}) << (2 * i);
+      rows[DIGITS][2*i] = negative;
+    end
+    {level1[1], level1[0]} = carry_save(rows[0], rows[1], rows[2]);
+    {level1[3], level1[2]} = carry_save(rows[3], rows[4], rows[5]);
+    {level2[1], level2[0]} = carry_save(level1[0], level1[1], level1[2]);
+    {level3[1], level3[0]} = carry_save(level2[0], level2[1], level1[3]);
+    return carry_save(level3[0], level3[1], rows[DIGITS]);
+  endfunction
+
+  logic [WIDTH-1:0] sum_i;
+  logic [WIDTH-1:0] carry_i;
+  logic [WIDTH-1:0] sum_q;
+  logic [WIDTH-1:0] carry_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cos_high <= '0;
-      cos_low  <= '0;
-      sin_high <= '0;
-      sin_low  <= '0;
+      sum_i   <= '0;
+      carry_i <= '0;
+      sum_q   <= '0;
+      carry_q <= '0;
     end else begin
-      cos_high <= $signed(x) * $signed(lo_cos[15:8]);
-      cos_low  <= $signed(x) * $signed({1'b0, lo_cos[7:0]});
-      sin_high <= $signed(x) * $signed(lo_sin[15:8]);
-      sin_low  <= $signed(x) * $signed({1'b0, lo_sin[7:0]});
+      {carry_i, sum_i} <= booth_product(lo_cos, 1'b0);
+      {carry_q, sum_q} <= booth_product(lo_sin, 1'b1);
     end
   end
 
@@ -44,14 +116,13 @@ module dcr_mixer (
   // Sum, scale and saturate
   // ==========================================================================
 
-  // x * (-32768) with x = -2048 is +2^27, so the products are 29 bits wide
-  logic signed [28:0] product_i;
-  logic signed [28:0] product_q;
-  logic signed [17:0] scaled_i;
-  logic signed [17:0] scaled_q;
+  logic signed [WIDTH-1:0] product_i;
+  logic signed [WIDTH-1:0] product_q;
+  logic signed [17:0]      scaled_i;
+  logic signed [17:0]      scaled_q;
 
-  assign product_i = (29'(cos_high) <<< 8) + 29'(cos_low);
-  assign product_q = -(29'(sin_high) <<< 8) - 29'(sin_low);
+  assign product_i = sum_i + carry_i;
+  assign product_q = sum_q + carry_q;
   assign scaled_i  = 18'(product_i >>> 11);
   assign scaled_q  = 18'(product_q >>> 11);
 

@@ -87,6 +87,33 @@ module dcr_nco (
   assign start4 = {{44{shadow4[31]}}, shadow4, 15'd0};
 
   // ==========================================================================
+  // Prefix adder
+  // ==========================================================================
+
+  // Brent-Kung carries: 13 prefix levels for 91 bits, with fan-out of two.
+  // Written out because a plain synthesis run turns '+' into a ripple
+  // carry, which cannot close the accumulator loops in one cycle.
+  function automatic logic [90:0] fast_add(input logic [90:0] a, input logic [90:0] b);
+    logic [90:0] carry_generate;
+    logic [90:0] carry_propagate;
+    carry_generate  = a & b;
+    carry_propagate = a ^ b;
+    for (int level = 0; level < 7; level++) begin
+      for (int i = (2 << level) - 1; i < 91; i += (2 << level)) begin
+        carry_generate[i]  = carry_generate[i] | (carry_propagate[i] & carry_generate[i - (1 << level)]);
+        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - (1 << level)];
+      end
+    end
+    for (int level = 5; level >= 0; level--) begin
+      for (int i = (3 << level) - 1; i < 91; i += (2 << level)) begin
+        carry_generate[i]  = carry_generate[i] | (carry_propagate[i] & carry_generate[i - (1 << level)]);
+        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - (1 << level)];
+      end
+    end
+    return a ^ b ^ {carry_generate[89:0], 1'b0};
+  endfunction
+
+  // ==========================================================================
   // Accumulators
   // ==========================================================================
 
@@ -133,12 +160,12 @@ module dcr_nco (
       diff5  <= shadow5;
       active <= 1'b1;
     end else begin
-      theta  <= theta + if_word;
-      diff0  <= diff0 + diff1;
-      diff1  <= diff1 + diff2;
-      diff2  <= diff2 + diff3;
-      diff3  <= diff3 + diff4;
-      diff4  <= diff4 + diff5_wide;
+      theta  <= 32'(fast_add(91'(theta), 91'(if_word)));
+      diff0  <= fast_add(diff0, diff1);
+      diff1  <= fast_add(diff1, diff2);
+      diff2  <= fast_add(diff2, diff3);
+      diff3  <= fast_add(diff3, diff4);
+      diff4  <= fast_add(diff4, diff5_wide);
       active <= 1'b1;
     end
   end
@@ -154,7 +181,7 @@ module dcr_nco (
   logic [10:0] phase;
   logic        phase_zero;
 
-  assign phase_sum = theta + diff0[90:59];
+  assign phase_sum = 32'(fast_add(91'(theta), 91'(diff0[90:59])));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
