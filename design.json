@@ -68,7 +68,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=closed_loop",
+      "+test=profiles",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=short_chirps",
+      "+test=chirp_lengths",
+      "+test=credit_stall",
+      "+test=registers",
+      "+test=long_chirp"
     ],
     "timescale": "1ns/1ps"
   },

@@ -380,8 +380,10 @@ module dcr_coef_store (
   assign users     = {use_loader, use_estimator, use_writer, use_ring};
   assign load_base = word_address({1'b0, load_set}, 4'd0);
 
+  // Checked only outside reset, which has nothing to clear here
   always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+    end else begin
       single_user: assert ((users & (users - 4'd1)) == 4'd0);
       loader_whole_bank: assert (!load_read || load_read_addr == load_base + {4'd0, load_step[4:1]});
       loader_bank_kept: assert (!(load_run && !port_csb && !port_web)
