@@ -77,7 +77,9 @@ Status      Meaning
             A write may be lost. A write answered 0x00 was done exactly once.
 ==========  =========================================================================
 
-Only one request is handled at a time. A frame that starts before the
+After either reset is released, the first byte of a request may be sampled
+at the third rising clk_ring edge at which both rst_ring_n and rst_smp_n are
+high, or later. Only one request is handled at a time. A frame that starts before the
 response to the previous request has ended, or whose length does not match
 its first byte, is discarded with no response. The master waits for each
 response before the next request.
@@ -119,7 +121,9 @@ Address   Name            Type  Reset         Fields
 0x500+16b+w  SNAP[b][w]   RO    none          Word w of the snapshot of buffer b (0 = A)
 ========  ==============  ====  ============  ==================================================
 
-FIR_COEF resets to zero, except the centre tap, which resets to 0x7FFF.
+The counters FIT_COUNT, FIT_ABORTS, FIT_SKIPS, CHIRP_COUNT and RAMP_IGNORED
+wrap modulo 2^32, and LINK_DROPS saturates. FIR_COEF resets to zero, except
+the centre tap, which resets to 0x7FFF.
 Addresses of FIR_COEF above the centre tap are not mapped.
 
 2.3 Memory access rules
@@ -149,6 +153,10 @@ high, chirp_addr = {profile, word} and the word on chirp_wdata. Cycles without
 a strobe may fall between the writes. Word 7 is always last, and the
 generator applies the set at its next ramp start after word 7. A commit
 while a previous one is still being sent waits until that one is done.
+A set committed fewer than 16 cycles before a ramp start reaches the NCO at
+that ramp start but the generator only at the next one, so the fit that
+follows sees one chirp with mismatched words. A fit commits more than 3,000
+cycles before the next ramp start in normal operation.
 
 4. FFT credit link
 ==================

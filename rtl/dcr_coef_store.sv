@@ -180,6 +180,7 @@ module dcr_coef_store (
   logic [4:0] load_step;
   logic       load_valid;
   logic [3:0] load_set;
+  logic       nco_shift;
 
   assign load_read  = load_run & ~load_step[0] & (load_step <= LAST_READ);
   assign load_write = load_run & load_step[0] & (load_step >= FIRST_WRITE);
@@ -194,6 +195,7 @@ module dcr_coef_store (
       load_read_addr  <= 8'd0;
       load_write_addr <= 8'd0;
       nco_load        <= 1'b0;
+      nco_shift       <= 1'b0;
       nco_words       <= 192'd0;
     end else begin
       if (ramp_pulse) begin
@@ -215,7 +217,9 @@ module dcr_coef_store (
           load_write_addr <= load_write_addr + 8'd1;
         end
       end
-      if (load_write && load_step >= FIRST_NCO) begin
+      // The shift enable loads 192 flops, so it is decoded a step ahead
+      nco_shift <= load_run & ~ramp_pulse & ~load_step[0] & (load_step >= FIRST_NCO - 5'd1);
+      if (nco_shift) begin
         nco_words <= {load_data, nco_words[191:32]};
       end
       nco_load <= load_run & (load_step == LOAD_STEPS);

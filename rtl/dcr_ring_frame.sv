@@ -67,8 +67,9 @@ module dcr_ring_frame (
   // Input registers
   // ==========================================================================
 
-  // The frame registers reset high, so that a frame already running when
-  // the reset ends is not taken for a new one.
+  // A frame cut by a reset leaves at most one byte after the release,
+  // because the reset lasts at least 250 ns, and that byte fails the
+  // length check.
   logic [7:0] in_data;
   logic       in_frame;
   logic       in_frame_last;
@@ -78,8 +79,8 @@ module dcr_ring_frame (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_data       <= 8'd0;
-      in_frame      <= 1'b1;
-      in_frame_last <= 1'b1;
+      in_frame      <= 1'b0;
+      in_frame_last <= 1'b0;
     end else begin
       in_data       <= ring_in_data;
       in_frame      <= ring_in_frame;
@@ -108,7 +109,7 @@ module dcr_ring_frame (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       byte_count <= 4'd0;
-      frame_drop <= 1'b1;
+      frame_drop <= 1'b0;
     end else begin
       if (frame_end) begin
         byte_count <= 4'd0;
@@ -193,8 +194,10 @@ module dcr_ring_frame (
         IDLE: begin
           send_index <= 3'd0;
           send_reset <= ~smp_ready;
-          if (frame_good) begin
-            state <= smp_ready ? WAIT : SEND;
+          if (frame_good && smp_ready) begin
+            state <= WAIT;
+          end else if (frame_good) begin
+            state <= SEND;
           end
         end
         WAIT: begin

@@ -255,7 +255,7 @@ module dcr_ring_regs #(
     endcase
   end
 
-  assign register_write = run & to_registers & access_write & write_mapped;
+  assign register_write = run & to_registers & access_write;
 
   // ==========================================================================
   // Configuration registers
@@ -294,13 +294,17 @@ module dcr_ring_regs #(
   // Taps above the centre are not mapped and read as zero
   for (genvar m = 0; m < 16; m++) begin : g_fir_tap
     if (m <= CENTRE) begin : g_mapped
+      logic [15:0] tap;
+
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          fir_tap[m] <= (m == CENTRE) ? 16'h7FFF : 16'h0000;
+          tap <= (m == CENTRE) ? 16'h7FFF : 16'h0000;
         end else if (register_write && index == 6'h30 + 6'(m)) begin
-          fir_tap[m] <= access_data[15:0];
+          tap <= access_data[15:0];
         end
       end
+
+      assign fir_tap[m] = tap;
     end else begin : g_unmapped
       assign fir_tap[m] = 16'h0000;
     end
