@@ -178,7 +178,7 @@ Ramp start during a fit that holds the chirp's buffer     Fit aborted, store unc
 Ramp start during a fit's write-out                       Same abort, the inactive bank is left uncommitted,
                                                           the loader reads the whole old set
 CORR_EN cleared during a fit                              Fit aborted
-Buffer closes while the estimator is busy                 Waits, dropped and counted if its buffer is reused
+Buffer closes while the estimator is busy                 Waits, dropped uncounted if its buffer is reused 
 Loader, estimator, chirp writer and ring on u_coef_ram    Served in that order of priority
 Ring write to COEF with CORR_EN set                       Refused, status 0x02
 Ring access to TABLE with NCO_RUN set                     Refused, status 0x02

@@ -433,10 +433,11 @@ A fit holds its buffer and snapshot from its start until its commit. An
 accepted ramp start whose chirp will fill a buffer that a fit holds, or a
 clear of CORR_EN, aborts that fit: nothing of it is committed, and FIT_ABORTS
 counts it. A buffer that closes while the estimator is busy waits, and is
-dropped and counted as aborted if its buffer is reused first. A ramp start
-that reuses a buffer whose previous chirp has not yet closed, which only a
-chirp shorter than the datapath latency can cause, drops that chirp's fit
-and counts it in FIT_ABORTS.
+dropped if its buffer is reused first. A ramp start that reuses a buffer
+whose previous chirp has not yet closed, which only a chirp shorter than the
+datapath latency can cause, drops that chirp's fit too. Dropped buffers are
+not counted, because no fit was started for them. Fits start only while
+CORR_EN is set, and clearing it also drops the buffers that wait.
 
 10.6 Budget
 -----------

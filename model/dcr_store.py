@@ -163,8 +163,7 @@ class CorrectionLoop:
             self.current = None
         for record in [r for r in self.ready if r["buffer"] == buffer]:
             self.ready.remove(record)
-            self.aborts += 1
-            self.log.append(("abort", time, record["chirp"], "waiting"))
+            self.log.append(("drop", time, record["chirp"], "waiting"))
         self.start_next(time)
 
     def busy(self):

@@ -42,9 +42,6 @@ module dcr_cordic (
   // Vectoring iterations, one per cycle
   // ==========================================================================
 
-  logic signed [19:0] start_x;
-  logic signed [19:0] start_y;
-  logic        [19:0] start_z;
   logic signed [19:0] x;
   logic signed [19:0] y;
   logic        [19:0] z;
@@ -52,19 +49,32 @@ module dcr_cordic (
   logic               rotating;
   logic               finish;
   logic        [23:0] tag;
+  logic               left_half;
+  logic               start_down;
+  logic               negate_i_x;
+  logic               negate_q_x;
+  logic               negate_i_y;
+  logic signed [19:0] start_x;
+  logic signed [19:0] start_y;
+  logic        [19:0] start_z;
 
-  // Half-plane fold, merged with step 0 in the load cycle
-  always_comb begin
-    if (in_i[15]) begin
-      start_x = -20'(signed'(in_i));
-      start_y = -20'(signed'(in_q));
-      start_z = 20'h80000;
-    end else begin
-      start_x = 20'(signed'(in_i));
-      start_y = 20'(signed'(in_q));
-      start_z = 20'h00000;
-    end
-  end
+  // x + or - y with each operand negated on request, as one carry chain
+  function automatic logic signed [19:0] signed_sum(input logic signed [15:0] a, input logic negate_a,
+                                                   input logic signed [15:0] b, input logic negate_b);
+    return (20'(a) ^ {20{negate_a}}) + (20'(b) ^ {20{negate_b}}) + {18'd0, negate_a} + {18'd0, negate_b};
+  endfunction
+
+  // The half-plane fold and step 0 are merged, so that the load cycle holds
+  // one carry chain: after the fold, x = |I| and y = +-Q, and step 0 gives
+  // x = |I| + |Q| and y = y -+ |I|.
+  assign left_half  = in_i[15];
+  assign start_down = left_half ? (!in_q[15] && in_q != 16'd0) : in_q[15];
+  assign negate_i_x = left_half;
+  assign negate_q_x = in_q[15];
+  assign negate_i_y = (start_down == left_half);
+  assign start_x    = signed_sum(in_i, negate_i_x, in_q, negate_q_x);
+  assign start_y    = signed_sum(in_q, left_half, in_i, negate_i_y);
+  assign start_z    = (left_half ? 20'h80000 : 20'h00000) + (start_down ? -arctangent(4'd0) : arctangent(4'd0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -78,15 +88,9 @@ module dcr_cordic (
     end else begin
       finish <= 1'b0;
       if (in_valid) begin
-        if (start_y[19]) begin
-          x <= start_x - start_y;
-          y <= start_y + start_x;
-          z <= start_z - arctangent(4'd0);
-        end else begin
-          x <= start_x + start_y;
-          y <= start_y - start_x;
-          z <= start_z + arctangent(4'd0);
-        end
+        x <= start_x;
+        y <= start_y;
+        z <= start_z;
         step     <= 4'd1;
         rotating <= 1'b1;
         tag      <= in_tag;
@@ -110,28 +114,25 @@ module dcr_cordic (
   end
 
   // ==========================================================================
-  // Ideal ramp j x REF_SLOPE, one bit of j per cycle
+  // Ideal ramp j x REF_SLOPE, one bit of j per cycle from the top
   // ==========================================================================
 
   logic signed [39:0] ramp;
-  logic signed [39:0] ramp_step;
+  logic signed [23:0] slope;
   logic        [14:0] ramp_bits;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ramp      <= '0;
-      ramp_step <= '0;
+      slope     <= '0;
       ramp_bits <= '0;
     end else if (in_valid) begin
-      ramp      <= in_tag[0] ? 40'(signed'(ref_slope)) : 40'sd0;
-      ramp_step <= 40'(signed'(ref_slope)) <<< 1;
-      ramp_bits <= in_tag[15:1];
+      ramp      <= in_tag[15] ? 40'(signed'(ref_slope)) : 40'sd0;
+      slope     <= ref_slope;
+      ramp_bits <= in_tag[14:0];
     end else if (rotating) begin
-      if (ramp_bits[0]) begin
-        ramp <= ramp + ramp_step;
-      end
-      ramp_step <= ramp_step <<< 1;
-      ramp_bits <= ramp_bits >> 1;
+      ramp      <= (ramp <<< 1) + (ramp_bits[14] ? 40'(slope) : 40'sd0);
+      ramp_bits <= ramp_bits << 1;
     end
   end
 
@@ -139,52 +140,46 @@ module dcr_cordic (
   // Phase, unwrap and deviation
   // ==========================================================================
 
-  logic        [19:0] rounded;
+  logic        [15:0] rounded;
   logic signed [15:0] phase;
   logic signed [15:0] phase_last;
   logic signed [31:0] ideal;
-  logic        [23:0] phase_tag;
   logic               phase_valid;
   logic signed [31:0] unwrapped;
-  logic signed [31:0] ideal_1;
-  logic        [23:0] unwrap_tag;
   logic               unwrap_valid;
   logic signed [15:0] phase_step;
   logic signed [32:0] difference;
 
-  assign rounded    = z + 20'd8;
+  assign rounded    = z[19:4] + {15'd0, z[3]};
   assign phase_step = phase - phase_last;
-  assign difference = 33'(unwrapped) - 33'(ideal_1);
+  assign difference = 33'(unwrapped) - 33'(ideal);
 
+  // Blocks come 16 cycles apart, so the tag and ramp taken at the end of
+  // the iterations hold until the deviation leaves.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase        <= '0;
       phase_last   <= '0;
       ideal        <= '0;
-      phase_tag    <= '0;
+      out_tag      <= '0;
       phase_valid  <= 1'b0;
       unwrapped    <= '0;
-      ideal_1      <= '0;
-      unwrap_tag   <= '0;
       unwrap_valid <= 1'b0;
       out_valid    <= 1'b0;
       out_dev      <= '0;
-      out_tag      <= '0;
     end else begin
       phase_valid <= finish;
       if (finish) begin
-        phase     <= rounded[19:4];
-        ideal     <= ramp[39:8];
-        phase_tag <= tag;
+        phase   <= rounded;
+        ideal   <= ramp[39:8];
+        out_tag <= tag;
       end
 
       // Unwrap restarts at the first block of each chirp
       unwrap_valid <= phase_valid;
       if (phase_valid) begin
         phase_last <= phase;
-        ideal_1    <= ideal;
-        unwrap_tag <= phase_tag;
-        if (phase_tag[16] || phase_tag[15:0] == 16'd0) begin
+        if (out_tag[16] || out_tag[15:0] == 16'd0) begin
           unwrapped <= 32'(phase);
         end else begin
           unwrapped <= unwrapped + 32'(phase_step);
@@ -193,7 +188,6 @@ module dcr_cordic (
 
       out_valid <= unwrap_valid;
       if (unwrap_valid) begin
-        out_tag <= unwrap_tag;
         if (difference > 33'sd131071) begin
           out_dev <= 18'h1FFFF;
         end else if (difference < -33'sd131072) begin

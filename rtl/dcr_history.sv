@@ -94,8 +94,8 @@ module dcr_history (
         last_buf <= ramp_buf;
       end
 
-      // Push and pop; a third announced chirp is not possible within the
-      // ramp-start spacing, so a full queue drops nothing that matters.
+      // Ramp starts are at least 64 cycles apart and a chirp's first block
+      // follows its ramp start within 128 cycles, so two places suffice.
       case ({ramp_pulse, new_chirp && pending_count != 2'd0})
         2'b10: begin
           if (pending_count != 2'd2) begin
@@ -186,8 +186,9 @@ module dcr_history (
   // Buffer states, fit start and abort
   // ==========================================================================
 
-  logic corr_en_last;
-  logic fit_running;
+  logic       corr_en_last;
+  logic       fit_running;
+  logic [1:0] claimed;
   logic release_fit;
   logic corr_cleared;
   logic ramp_takes;
@@ -216,6 +217,7 @@ module dcr_history (
     if (!rst_n) begin
       state[0]     <= BUF_IDLE;
       state[1]     <= BUF_IDLE;
+      claimed      <= '0;
       older        <= 1'b0;
       corr_en_last <= 1'b0;
       fit_running  <= 1'b0;
@@ -259,8 +261,17 @@ module dcr_history (
         end
       end
 
+      // A buffer announced to a later chirp is released by that chirp's
+      // first block. One that closes while claimed is dropped unfitted.
+      if (new_chirp && head.recorded) begin
+        claimed[head.buffer] <= 1'b0;
+      end
+      if (ramp_takes) begin
+        claimed[ramp_buf] <= 1'b1;
+      end
+
       if (close_old || close_full) begin
-        state[close_buffer] <= corr_en ? BUF_CLOSED : BUF_IDLE;
+        state[close_buffer] <= (corr_en && !claimed[close_buffer]) ? BUF_CLOSED : BUF_IDLE;
         if (state[!close_buffer] != BUF_CLOSED) begin
           older <= close_buffer;
         end
@@ -287,66 +298,70 @@ module dcr_history (
   // Memories
   // ==========================================================================
 
-  logic [3:0]  ram_select;
-  logic [8:0]  ram_addr;
-  logic        ram_write;
+  logic [3:0]  ram_read;
+  logic [3:0]  ram_write;
+  logic [8:0]  ram_addr [4];
   logic [31:0] ram_dout [4];
   logic [17:0] captured [4];
   logic [1:0]  read_ram_1;
   logic [1:0]  read_ram_2;
   logic [9:0]  write_index;
 
-  // The recording buffer and the fitted buffer are never the same, so one
-  // address bus serves both; a write wins if they ever meet.
+  // The recording buffer and the fitted buffer are different macros, so a
+  // write and a read can share a cycle. Should they ever meet in one macro,
+  // the write wins.
   assign write_index = entry[9:0];
-  assign ram_write   = write;
-  assign ram_addr    = write ? write_index[8:0] : rd_addr[8:0];
 
   always_comb begin
-    ram_select = 4'b0000;
+    ram_write = 4'b0000;
+    ram_read  = 4'b0000;
     if (write) begin
-      ram_select[{active_buffer, write_index[9]}] = 1'b1;
-    end else if (rd_en) begin
-      ram_select[{fit_buf, rd_addr[9]}] = 1'b1;
+      ram_write[{active_buffer, write_index[9]}] = 1'b1;
+    end
+    if (rd_en) begin
+      ram_read[{fit_buf, rd_addr[9]}] = 1'b1;
+    end
+    for (int r = 0; r < 4; r++) begin
+      ram_addr[r] = ram_write[r] ? write_index[8:0] : rd_addr[8:0];
     end
   end
 
   dcr_sram_512x32 u_hist_ram0 (
     .clk   (clk),
-    .csb   (!ram_select[0]),
-    .web   (!ram_write),
+    .csb   (!(ram_write[0] || ram_read[0])),
+    .web   (!ram_write[0]),
     .wmask (4'hF),
-    .addr  (ram_addr),
+    .addr  (ram_addr[0]),
     .din   (word),
     .dout  (ram_dout[0])
   );
 
   dcr_sram_512x32 u_hist_ram1 (
     .clk   (clk),
-    .csb   (!ram_select[1]),
-    .web   (!ram_write),
+    .csb   (!(ram_write[1] || ram_read[1])),
+    .web   (!ram_write[1]),
     .wmask (4'hF),
-    .addr  (ram_addr),
+    .addr  (ram_addr[1]),
     .din   (word),
     .dout  (ram_dout[1])
   );
 
   dcr_sram_512x32 u_hist_ram2 (
     .clk   (clk),
-    .csb   (!ram_select[2]),
-    .web   (!ram_write),
+    .csb   (!(ram_write[2] || ram_read[2])),
+    .web   (!ram_write[2]),
     .wmask (4'hF),
-    .addr  (ram_addr),
+    .addr  (ram_addr[2]),
     .din   (word),
     .dout  (ram_dout[2])
   );
 
   dcr_sram_512x32 u_hist_ram3 (
     .clk   (clk),
-    .csb   (!ram_select[3]),
-    .web   (!ram_write),
+    .csb   (!(ram_write[3] || ram_read[3])),
+    .web   (!ram_write[3]),
     .wmask (4'hF),
-    .addr  (ram_addr),
+    .addr  (ram_addr[3]),
     .din   (word),
     .dout  (ram_dout[3])
   );

@@ -108,18 +108,17 @@ module dcr_irls #(
   } after_t;
 
   typedef struct packed {
-    logic       acc_en;
+    logic       accumulate;
     logic       clear;
     logic [3:0] amount;
-    logic       use_u;
-    logic       u_shift;
-    logic       pair_shift;
-    logic [1:0] t_op;
+    logic       use_sum;
+    logic       sum_shift;
+    logic [1:0] total_op;
   } lane_ctl_t;
 
-  localparam logic [1:0] T_NONE = 2'd0;
-  localparam logic [1:0] T_ADD  = 2'd1;
-  localparam logic [1:0] T_SUB  = 2'd2;
+  localparam logic [1:0] TOTAL_KEEP = 2'd0;
+  localparam logic [1:0] TOTAL_ADD  = 2'd1;
+  localparam logic [1:0] TOTAL_SUB  = 2'd2;
 
   state_t state;
   loop_t  loop_kind;
@@ -211,15 +210,28 @@ module dcr_irls #(
   logic [2:0] index;
   logic [2:0] index_end;
 
-  function automatic logic [3:0] tri_index(input logic [2:0] i, input logic [2:0] j);
-    logic [5:0] square;
-    square = {3'd0, i} * ({3'd0, i} - 6'd1);
-    return square[4:1] + {1'b0, j};
+  // L(i, j) for i > j is register i (i - 1) / 2 + j
+  function automatic logic [3:0] lower_slot(input logic [2:0] i, input logic [2:0] j);
+    logic [3:0] base;
+    case (i)
+      3'd2:    base = 4'd1;
+      3'd3:    base = 4'd3;
+      3'd4:    base = 4'd6;
+      3'd5:    base = 4'd10;
+      default: base = 4'd0;
+    endcase
+    return base + {1'b0, j};
   endfunction
 
   // ==========================================================================
   // Wide lanes, accumulator and total
   // ==========================================================================
+
+  // A weighted pass keeps S(k) = sum of a(i) p_i(k) by second differences,
+  // with S(k) - S(k-1) in the accumulator and S(k) in the total. The second
+  // differences of p2..p5 stay within +-9, so an entry costs four 61 x 6
+  // products instead of five 56 x 18. The solve and the conversion use the
+  // same lanes with the narrow operand taken 10 bits a cycle.
 
   logic                 issue;
   logic signed [60:0]   issue_wide_0;
@@ -236,6 +248,9 @@ module dcr_irls #(
   logic signed [66:0]   product_1;
   logic signed [72:0]   lane_sum;
   logic signed [77:0]   accumulator;
+  logic                 issue_pair_shift;
+  logic                 pair_shift_1;
+  logic                 pair_shift_2;
   lane_ctl_t            ctl_1;
   lane_ctl_t            ctl_2;
   lane_ctl_t            ctl_3;
@@ -253,10 +268,12 @@ module dcr_irls #(
       product_0 <= '0;
       product_1 <= '0;
       lane_sum  <= '0;
+      pair_shift_1 <= 1'b0;
+      pair_shift_2 <= 1'b0;
       ctl_1     <= '0;
       ctl_2     <= '0;
       ctl_3     <= '0;
-      ctl_4     <= T_NONE;
+      ctl_4     <= TOTAL_KEEP;
     end else begin
       if (issue) begin
         wide_0   <= issue_wide_0;
@@ -266,33 +283,37 @@ module dcr_irls #(
       end
       product_0 <= wide_0 * narrow_0;
       product_1 <= wide_1 * narrow_1;
-      lane_sum  <= 73'(product_0) + (ctl_2.pair_shift ? (73'(product_1) <<< 5) : 73'(product_1));
+      pair_shift_1 <= issue_pair_shift;
+      pair_shift_2 <= pair_shift_1;
+      lane_sum     <= 73'(product_0) + (pair_shift_2 ? (73'(product_1) <<< 5) : 73'(product_1));
       if (kill) begin
         ctl_1 <= '0;
         ctl_2 <= '0;
         ctl_3 <= '0;
-        ctl_4 <= T_NONE;
+        ctl_4 <= TOTAL_KEEP;
       end else begin
         ctl_1 <= issue ? issue_ctl : '0;
         ctl_2 <= ctl_1;
         ctl_3 <= ctl_2;
-        ctl_4 <= ctl_3.t_op;
+        ctl_4 <= ctl_3.total_op;
       end
     end
   end
 
   assign acc_base   = (ctl_3.clear ? 78'sd0 : accumulator) >>> ctl_3.amount;
-  assign acc_addend = !ctl_3.use_u ? 78'sd0 : (ctl_3.u_shift ? (78'(lane_sum) <<< 10) : 78'(lane_sum));
+  assign acc_addend = !ctl_3.use_sum ? 78'sd0 : (ctl_3.sum_shift ? (78'(lane_sum) <<< 10) : 78'(lane_sum));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= '0;
-    end else if (ctl_3.acc_en) begin
+    end else if (ctl_3.accumulate) begin
       accumulator <= acc_base + acc_addend;
     end
   end
 
   // Direct updates of the total from the sequencer
+  logic               total_load;
+  logic signed [77:0] total_load_value;
   logic               total_direct;
   logic               total_keep;
   logic               total_from_coef;
@@ -314,10 +335,12 @@ module dcr_irls #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       total <= '0;
-    end else if (ctl_4 == T_ADD) begin
+    end else if (ctl_4 == TOTAL_ADD) begin
       total <= total + accumulator;
-    end else if (ctl_4 == T_SUB) begin
+    end else if (ctl_4 == TOTAL_SUB) begin
       total <= total - accumulator;
+    end else if (total_load) begin
+      total <= total_load_value;
     end else if (total_direct) begin
       total <= total_subtract ? (total_base - total_operand) : (total_base + total_operand);
     end
@@ -393,9 +416,9 @@ module dcr_irls #(
 
   always_comb begin
     case (loop_kind)
-      LOOP_E:    lower_index = tri_index(column, index);
-      LOOP_Y:    lower_index = tri_index(row, index);
-      default:   lower_index = tri_index(index, row);
+      LOOP_E:    lower_index = lower_slot(column, index);
+      LOOP_Y:    lower_index = lower_slot(row, index);
+      default:   lower_index = lower_slot(index, row);
     endcase
   end
 
@@ -449,6 +472,7 @@ module dcr_irls #(
     issue_narrow_0 = {1'b0, multiplier_bits[4:0]};
     issue_narrow_1 = (pair == last_pair) ? 6'(signed'(multiplier_bits[9:5])) : {1'b0, multiplier_bits[9:5]};
     issue_ctl      = '0;
+    issue_pair_shift = 1'b0;
 
     if (lane_issue) begin
       issue            = 1'b1;
@@ -456,23 +480,23 @@ module dcr_irls #(
       issue_wide_1     = lane_odd ? coef[5] : coef[3];
       issue_narrow_0   = lane_step_0;
       issue_narrow_1   = lane_step_1;
-      issue_ctl.acc_en = lane_accumulate;
-      issue_ctl.use_u  = 1'b1;
-      issue_ctl.t_op   = lane_commit ? T_ADD : T_NONE;
+      issue_ctl.accumulate = lane_accumulate;
+      issue_ctl.use_sum  = 1'b1;
+      issue_ctl.total_op   = lane_commit ? TOTAL_ADD : TOTAL_KEEP;
     end else if (state == ST_ISSUE) begin
       issue                = 1'b1;
-      issue_ctl.acc_en     = 1'b1;
-      issue_ctl.use_u      = 1'b1;
-      issue_ctl.pair_shift = 1'b1;
+      issue_ctl.accumulate     = 1'b1;
+      issue_ctl.use_sum      = 1'b1;
+      issue_pair_shift     = 1'b1;
       case (loop_kind)
         LOOP_INIT_S: begin
           issue_ctl.clear   = (pair == 3'd0);
-          issue_ctl.u_shift = (pair == 3'd1);
-          issue_ctl.t_op    = (pair == 3'd1) ? T_ADD : T_NONE;
+          issue_ctl.sum_shift = (pair == 3'd1);
+          issue_ctl.total_op    = (pair == 3'd1) ? TOTAL_ADD : TOTAL_KEEP;
         end
         LOOP_INIT_D: begin
           issue_ctl.clear   = (pair == 3'd0) && (index == 3'd1);
-          issue_ctl.u_shift = (pair == 3'd1);
+          issue_ctl.sum_shift = (pair == 3'd1);
         end
         LOOP_CORR: begin
           issue_ctl.clear = 1'b1;
@@ -480,15 +504,15 @@ module dcr_irls #(
         default: begin
           issue_ctl.clear   = (pair == 3'd0);
           issue_ctl.amount  = (pair == 3'd0 || pair == 3'd4) ? 4'd0 : 4'd10;
-          issue_ctl.u_shift = (pair == 3'd4);
-          issue_ctl.t_op    = (pair == 3'd4) ? T_SUB : T_NONE;
+          issue_ctl.sum_shift = (pair == 3'd4);
+          issue_ctl.total_op    = (pair == 3'd4) ? TOTAL_SUB : TOTAL_KEEP;
         end
       endcase
     end else if (state == ST_SHIFT) begin
       issue            = 1'b1;
-      issue_ctl.acc_en = 1'b1;
+      issue_ctl.accumulate = 1'b1;
       issue_ctl.amount = (shift_left > 7'd15) ? 4'd15 : shift_left[3:0];
-      issue_ctl.t_op   = (shift_left <= 7'd15) ? T_ADD : T_NONE;
+      issue_ctl.total_op   = (shift_left <= 7'd15) ? TOTAL_ADD : TOTAL_KEEP;
     end
   end
 
@@ -529,8 +553,10 @@ module dcr_irls #(
   assign cs_buf    = buffer;
   assign cs_profile = profile;
 
-  // Direct total operations by state
+  // Direct total operations by state. Loads bypass the adder.
   always_comb begin
+    total_load       = 1'b0;
+    total_load_value = '0;
     total_direct    = 1'b0;
     total_keep      = 1'b0;
     total_from_coef = 1'b0;
@@ -539,15 +565,15 @@ module dcr_irls #(
     coef_index_a    = row;
     case (state)
       ST_ROW: begin
-        total_direct  = 1'b1;
-        total_operand = 78'(signed'(gram[{1'b0, row} + {1'b0, column}]));
+        total_load       = 1'b1;
+        total_load_value = 78'(signed'(gram[{1'b0, row} + {1'b0, column}]));
       end
       ST_Y_INIT: begin
-        total_direct  = 1'b1;
-        total_operand = 78'(signed'(right[row]));
+        total_load       = 1'b1;
+        total_load_value = 78'(signed'(right[row]));
       end
       ST_BACK_DIV: begin
-        total_direct = div_idle;
+        total_load = div_idle;
       end
       ST_BACK_ADD: begin
         total_direct  = 1'b1;
@@ -555,7 +581,7 @@ module dcr_irls #(
         total_operand = 78'(coef[row]);
       end
       ST_SOLVED, ST_CORR_BEGIN: begin
-        total_direct = 1'b1;
+        total_load = 1'b1;
       end
       ST_TAYLOR_SUB: begin
         total_direct    = 1'b1;
@@ -748,7 +774,7 @@ module dcr_irls #(
           ST_DIV_L: begin
             if (div_idle) begin
               div_to_coef <= 1'b0;
-              div_target  <= tri_index(row, column);
+              div_target  <= lower_slot(row, column);
               column      <= column + 3'd1;
               state       <= ST_ROW;
             end

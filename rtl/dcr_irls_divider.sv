@@ -23,40 +23,44 @@ module dcr_irls_divider (
   logic        [49:0] divisor_1;
   logic        [49:0] divisor_2;
   logic        [49:0] divisor_3;
-  logic        [49:0] remainder;
+  logic        [47:0] remainder;
   logic        [55:0] digits;
   logic               negative;
   logic        [4:0]  steps;
   logic               finish;
-  logic        [51:0] shifted;
-  logic        [51:0] trial_1;
-  logic        [51:0] trial_2;
-  logic        [51:0] trial_3;
+  logic        [49:0] shifted;
+  // A trial that does not go negative is below the divisor, so its bits
+  // above 47 only carry the sign
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        [50:0] trial_1;
+  logic        [50:0] trial_2;
+  logic        [50:0] trial_3;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        [1:0]  digit;
-  logic        [49:0] next_remainder;
+  logic        [47:0] next_remainder;
 
   assign magnitude = dividend[47] ? 47'(-dividend) : dividend[46:0];
   assign numerator = {magnitude, 30'b0};
 
   // Digit selection
   assign shifted = {remainder, digits[55:54]};
-  assign trial_1 = shifted - 52'(divisor_1);
-  assign trial_2 = shifted - 52'(divisor_2);
-  assign trial_3 = shifted - 52'(divisor_3);
+  assign trial_1 = {1'b0, shifted} - {1'b0, divisor_1};
+  assign trial_2 = {1'b0, shifted} - {1'b0, divisor_2};
+  assign trial_3 = {1'b0, shifted} - {1'b0, divisor_3};
 
   always_comb begin
-    if (!trial_3[51]) begin
+    if (!trial_3[50]) begin
       digit          = 2'd3;
-      next_remainder = trial_3[49:0];
-    end else if (!trial_2[51]) begin
+      next_remainder = trial_3[47:0];
+    end else if (!trial_2[50]) begin
       digit          = 2'd2;
-      next_remainder = trial_2[49:0];
-    end else if (!trial_1[51]) begin
+      next_remainder = trial_2[47:0];
+    end else if (!trial_1[50]) begin
       digit          = 2'd1;
-      next_remainder = trial_1[49:0];
+      next_remainder = trial_1[47:0];
     end else begin
       digit          = 2'd0;
-      next_remainder = shifted[49:0];
+      next_remainder = shifted[47:0];
     end
   end
 
@@ -88,10 +92,10 @@ module dcr_irls_divider (
         divisor_2 <= 50'(divisor) << 1;
         divisor_3 <= 50'(divisor) + (50'(divisor) << 1);
         if (narrow) begin
-          remainder <= 50'(numerator[76:48]);
+          remainder <= 48'(numerator[76:48]);
           digits    <= {numerator[47:0], 8'd0};
         end else begin
-          remainder <= 50'(numerator[76:56]);
+          remainder <= 48'(numerator[76:56]);
           digits    <= numerator[55:0];
         end
       end else if (busy && !finish) begin

@@ -13,7 +13,10 @@ module dcr_irls_mult (
   logic signed [24:0] part_low;
   logic signed [24:0] part_middle;
   logic signed [23:0] part_high;
+  // The low 16 bits only carry into the kept ones
+  /* verilator lint_off UNUSEDSIGNAL */
   logic signed [35:0] sum;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [19:0] scaled;
 
   // Three 18 x 6 slices, so that no stage holds a whole 18 x 18 array

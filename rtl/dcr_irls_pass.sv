@@ -57,14 +57,14 @@ module dcr_irls_pass (
   // ==========================================================================
 
   function automatic logic entry_valid(input logic [10:0] slot_value, input logic [10:0] count_value,
-                                       input int unsigned age);
+                                       input logic [3:0] age);
     logic [11:0] index;
-    index = {1'b0, slot_value} - 12'(age);
+    index = {1'b0, slot_value} - {8'd0, age};
     return !index[11] && (index[10:0] < count_value);
   endfunction
 
-  function automatic logic signed [17:0] time_of(input logic signed [17:0] newest, input int unsigned age);
-    return newest - 18'(128 * age);
+  function automatic logic signed [17:0] time_of(input logic signed [17:0] newest, input logic [3:0] age);
+    return newest - {7'd0, age, 7'd0};
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -199,9 +199,9 @@ module dcr_irls_pass (
   // History read
   // ==========================================================================
 
-  logic [10:0] read_index;
+  logic [9:0] read_index;
 
-  assign read_index = slot - 11'd7;
+  assign read_index = slot[9:0] - 10'd7;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -210,7 +210,7 @@ module dcr_irls_pass (
     end else begin
       rd_en <= running && !odd && !kill && entry_valid(slot, count, 7);
       if (running && !odd) begin
-        rd_addr <= read_index[9:0];
+        rd_addr <= read_index;
       end
     end
   end
@@ -219,12 +219,11 @@ module dcr_irls_pass (
   // Second differences for the residual lanes
   // ==========================================================================
 
-  function automatic logic signed [5:0] second_difference(input logic signed [17:0] newest,
-                                                          input logic signed [17:0] middle,
-                                                          input logic signed [17:0] oldest);
-    logic signed [19:0] value;
-    value = 20'(newest) - (20'(middle) <<< 1) + 20'(oldest);
-    return value[5:0];
+  // Second differences of p2..p5 stay within +-9, so six bits hold them
+  function automatic logic signed [5:0] second_difference(input logic [5:0] newest,
+                                                          input logic [4:0] middle,
+                                                          input logic [5:0] oldest);
+    return newest - {middle, 1'b0} + oldest;
   endfunction
 
   logic [10:0] lane_index;
@@ -232,10 +231,10 @@ module dcr_irls_pass (
   assign lane_index      = slot - 11'd6;
   assign lane_issue      = running && weighted;
   assign lane_odd        = odd;
-  assign lane_step_0     = odd ? second_difference(power_4[1], power_4[2], power_4[3])
-                               : second_difference(power_2[4], power_2[5], power_2[6]);
-  assign lane_step_1     = odd ? second_difference(power_5[0], power_5[1], power_5[2])
-                               : second_difference(power_3[2], power_3[3], power_3[4]);
+  assign lane_step_0     = odd ? second_difference(power_4[1][5:0], power_4[2][4:0], power_4[3][5:0])
+                               : second_difference(power_2[4][5:0], power_2[5][4:0], power_2[6][5:0]);
+  assign lane_step_1     = odd ? second_difference(power_5[0][5:0], power_5[1][4:0], power_5[2][5:0])
+                               : second_difference(power_3[2][5:0], power_3[3][4:0], power_3[4][5:0]);
   assign lane_accumulate = entry_valid(slot, count, 6) && (lane_index >= 11'd2);
   assign lane_commit     = odd && entry_valid(slot, count, 6) && (lane_index >= 11'd1);
 
