@@ -242,7 +242,7 @@ module dcr_ring_regs #(
       6'h12: register_data = {21'd0, hist_count_b};
       6'h13: register_data = hist_sum_b;
       6'h20, 6'h21, 6'h22, 6'h23, 6'h24, 6'h25, 6'h26, 6'h27: begin
-        register_data = {30'd0, profile_cfg[2 * index[2:0] +: 2]};
+        register_data = {30'd0, 2'(profile_cfg >> {index[2:0], 1'b0})};
         write_mapped  = 1'b1;
       end
       6'h30, 6'h31, 6'h32, 6'h33, 6'h34, 6'h35, 6'h36, 6'h37,
@@ -285,8 +285,11 @@ module dcr_ring_regs #(
       if (index == 6'h04) begin
         fit_thresh <= access_data[17:0];
       end
-      if (index[5:3] == 3'b100) begin
-        profile_cfg[2 * index[2:0] +: 2] <= access_data[1:0];
+      // Constant slices, which every reader maps alike
+      for (int profile = 0; profile < 8; profile++) begin
+        if (index == 6'h20 + 6'(profile)) begin
+          profile_cfg[2 * profile +: 2] <= access_data[1:0];
+        end
       end
     end
   end
