@@ -16,9 +16,9 @@ module dcr_cic (
   output logic [23:0] out_tag
 );
 
-  // The last sample of block b is in smp when the frame phase is 15. It is
-  // at this input two cycles later and leaves the third integrator five
-  // cycles later, so the combs start at phase 4.
+  // The last sample of a block is in smp at frame phase 15. Its mixer
+  // output arrives here two cycles later and reaches the third integrator
+  // three cycles after that, so the combs start at phase 4.
   localparam logic [3:0] COMB_PHASE = 4'd4;
 
   // ==========================================================================

@@ -33,7 +33,7 @@ module dcr_fir #(
   localparam int MULTIPLIERS = (PRODUCTS + 15) / 16;
   localparam int SLOTS       = (PRODUCTS + MULTIPLIERS - 1) / MULTIPLIERS;
   localparam int LINE        = FIR_TAPS - 1;
-  localparam int ACC_WIDTH   = 37;
+  localparam int ACC_WIDTH   = 36;
 
   localparam logic [ACC_WIDTH-1:0] ROUNDING = ACC_WIDTH'(1 << 14);
 
@@ -57,14 +57,6 @@ module dcr_fir #(
     return {carry, sum};
   endfunction
 
-  function automatic logic [15:0] slot_mask(input int first, input int last);
-    logic [15:0] mask;
-    mask = '0;
-    for (int n = first; n <= last; n++) begin
-      mask[n] = 1'b1;
-    end
-    return mask;
-  endfunction
 
   // ==========================================================================
   // Frame slots
@@ -76,7 +68,7 @@ module dcr_fir #(
   logic [3:0] slot_count;
   logic [3:0] slot;
   logic       running;
-  logic       issue;
+  logic       dispatch;
   logic       shift_enable;
 
   assign slot = in_valid ? 4'd0 : slot_count;
@@ -93,7 +85,7 @@ module dcr_fir #(
     end
   end
 
-  assign issue        = (in_valid || running) && (5'(slot) < 5'(SLOTS));
+  assign dispatch     = (in_valid || running) && (5'(slot) < 5'(SLOTS));
   assign shift_enable = running && (slot == 4'd15);
 
   // ==========================================================================
@@ -177,7 +169,7 @@ module dcr_fir #(
       slot1  <= slot;
       slot2  <= slot1;
       slot3  <= slot2;
-      valid1 <= issue;
+      valid1 <= dispatch;
       valid2 <= valid1;
       valid3 <= valid2;
     end
@@ -217,7 +209,7 @@ module dcr_fir #(
       if (!rst_n) begin
         folded <= '0;
         tap    <= '0;
-      end else if (issue) begin
+      end else if (dispatch) begin
         folded <= {choice_near[slot][15], choice_near[slot]} + {choice_far[slot][15], choice_far[slot]};
         tap    <= choice_tap[slot];
       end
@@ -288,49 +280,47 @@ module dcr_fir #(
   // Accumulators
   // ==========================================================================
 
-  logic [ACC_WIDTH-1:0] accumulator [STREAMS];
+  // Each multiplier accumulates its own products, one segment of a stream
+  // at a time. A stream that crosses from multiplier g to g + 1 has its
+  // later taps done first, by g + 1 from slot 0. That partial sum waits in
+  // carry[g] until g reaches the stream's first tap near the end of the
+  // frame, at least four slots later.
+  logic [ACC_WIDTH-1:0] accumulator [MULTIPLIERS];
+  logic [ACC_WIDTH-1:0] carry       [MULTIPLIERS];
+  logic [15:0]          rounded     [MULTIPLIERS];
+  logic [3:0]           slot4;
+  logic                 valid4;
 
-  for (genvar s = 0; s < STREAMS; s++) begin : g_acc
-
-    // A stream's products run from multiplier EARLY at slot EARLY_FIRST
-    // into multiplier LATE from slot 0, which comes first in time.
-    localparam int FIRST_K     = s * HALF;
-    localparam int LAST_K      = s * HALF + HALF - 1;
-    localparam int EARLY       = FIRST_K / SLOTS;
-    localparam int LATE        = LAST_K / SLOTS;
-    localparam int EARLY_FIRST = FIRST_K - EARLY * SLOTS;
-    localparam int EARLY_LAST  = (LATE == EARLY) ? LAST_K - EARLY * SLOTS : SLOTS - 1;
-    localparam int LATE_LAST   = LAST_K - LATE * SLOTS;
-    localparam int FIRST_SLOT  = (LATE == EARLY) ? EARLY_FIRST : 0;
-
-    localparam logic [15:0] EARLY_SLOTS = slot_mask(EARLY_FIRST, EARLY_LAST);
-    localparam logic [15:0] LATE_SLOTS  = (LATE == EARLY) ? 16'd0 : slot_mask(0, LATE_LAST);
-
-    logic                 from_early;
-    logic                 from_late;
-    logic [ACC_WIDTH-1:0] base;
-    logic [ACC_WIDTH-1:0] term;
-
-    assign from_early = EARLY_SLOTS[slot3];
-    assign from_late  = LATE_SLOTS[slot3];
-    assign base       = (slot3 == 4'(FIRST_SLOT)) ? ROUNDING : accumulator[s];
-    assign term       = from_late ? ACC_WIDTH'($signed(product[LATE])) : ACC_WIDTH'($signed(product[EARLY]));
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        accumulator[s] <= '0;
-      end else if (valid3 && (from_early || from_late)) begin
-        accumulator[s] <= base + term;
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot4  <= '0;
+      valid4 <= 1'b0;
+    end else begin
+      slot4  <= slot3;
+      valid4 <= valid3;
     end
-
   end
 
-  // ==========================================================================
-  // Output
-  // ==========================================================================
+  // Segments of a multiplier start at slot 0 and at every first tap
+  function automatic logic [15:0] segment_starts(input int first_k, input int last_k);
+    logic [15:0] mask;
+    mask = 16'd1;
+    for (int n = 0; n <= last_k - first_k; n++) begin
+      if ((first_k + n) % HALF == 0) begin
+        mask[n] = 1'b1;
+      end
+    end
+    return mask;
+  endfunction
 
-  logic finish;
+  // Head segment of multiplier g: the later taps of a crossing stream
+  function automatic logic head_split(input int g);
+    return (g * SLOTS) % HALF != 0;
+  endfunction
+
+  function automatic logic [3:0] head_end(input int g);
+    return 4'(HALF - 1 - (g * SLOTS) % HALF);
+  endfunction
 
   function automatic logic [15:0] round_saturate(input logic signed [ACC_WIDTH-16:0] scaled);
     if (scaled > 32767) begin
@@ -342,28 +332,84 @@ module dcr_fir #(
     end
   endfunction
 
+  for (genvar g = 0; g < MULTIPLIERS; g++) begin : g_acc
+
+    localparam int FIRST_K    = g * SLOTS;
+    localparam int LAST_K     = (FIRST_K + SLOTS > PRODUCTS) ? PRODUCTS - 1 : FIRST_K + SLOTS - 1;
+    localparam int TAIL_SPLIT = (g < MULTIPLIERS - 1 && (LAST_K + 1) % HALF != 0) ? 1 : 0;
+    localparam int TAIL_START = (LAST_K / HALF) * HALF - FIRST_K;
+
+    localparam logic [15:0] STARTS = segment_starts(FIRST_K, LAST_K);
+    localparam logic [15:0] USED   = 16'((32'd1 << (LAST_K - FIRST_K + 1)) - 1);
+
+    logic [ACC_WIDTH-1:0] base;
+
+    assign base       = (TAIL_SPLIT != 0 && slot3 == 4'(TAIL_START)) ? carry[g] : ROUNDING;
+    assign rounded[g] = round_saturate(accumulator[g][ACC_WIDTH-1:15]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        accumulator[g] <= '0;
+      end else if (valid3 && USED[slot3]) begin
+        accumulator[g] <= (STARTS[slot3] ? base : accumulator[g]) + ACC_WIDTH'($signed(product[g]));
+      end
+    end
+
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      finish <= 1'b0;
+      for (int g = 0; g < MULTIPLIERS; g++) begin
+        carry[g] <= '0;
+      end
     end else begin
-      finish <= valid3 && (slot3 == 4'(SLOTS - 1));
+      for (int g = 1; g < MULTIPLIERS; g++) begin
+        if (head_split(g) && valid4 && slot4 == head_end(g)) begin
+          carry[g-1] <= accumulator[g];
+        end
+      end
     end
+  end
+
+  // ==========================================================================
+  // Output
+  // ==========================================================================
+
+  // A stream's result is written when its last segment ends, so the outputs
+  // change during the frame and all ten are valid together with out_valid.
+  // They then hold for at least HALF cycles.
+  for (genvar s = 0; s < STREAMS; s++) begin : g_out
+
+    localparam int LAST_K = s * HALF + HALF - 1;
+    localparam int OWNER  = (s * HALF) / SLOTS;
+    localparam int FINAL  = (LAST_K / SLOTS == OWNER) ? LAST_K - OWNER * SLOTS : SLOTS - 1;
+
+    logic [15:0] result;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        result <= '0;
+      end else if (valid4 && slot4 == 4'(FINAL)) begin
+        result <= rounded[OWNER];
+      end
+    end
+
+    if (s < 5) begin : g_in_phase
+      assign out_i[16*s +: 16] = result;
+    end else begin : g_quadrature
+      assign out_q[16*(s-5) +: 16] = result;
+    end
+
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid   <= 1'b0;
-      out_i       <= '0;
-      out_q       <= '0;
       out_tag_rx  <= '0;
       out_tag_ref <= '0;
     end else begin
-      out_valid <= finish;
-      if (finish) begin
-        for (int c = 0; c < 5; c++) begin
-          out_i[16*c +: 16] <= round_saturate(accumulator[c][ACC_WIDTH-1:15]);
-          out_q[16*c +: 16] <= round_saturate(accumulator[c + 5][ACC_WIDTH-1:15]);
-        end
+      out_valid <= valid4 && (slot4 == 4'(SLOTS - 1));
+      if (valid4 && (slot4 == 4'(SLOTS - 1))) begin
         out_tag_rx  <= held_tag_rx;
         out_tag_ref <= held_tag_ref;
       end

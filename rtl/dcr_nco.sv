@@ -8,7 +8,7 @@ module dcr_nco (
   input  logic         nco_run,
   input  logic [31:0]  if_word,
   input  logic         coef_load,
-  // R0 keeps 16 bits
+  // R0 uses 16 bits and R1 31
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [191:0] coef_words,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -18,9 +18,10 @@ module dcr_nco (
   output logic [8:0]   tab_addr
 );
 
-  // sync arrives eight cycles ahead of chirp sample 0. The phase register,
-  // table read and quadrant restore take four, so the restart is delayed by
-  // three more and the LO of each sample meets that sample at the mixers.
+  // sync is high eight cycles before chirp sample 0 reaches smp. Loading
+  // the accumulators, the phase register, the table read and the quadrant
+  // restore take five, so the restart waits three more cycles and each LO
+  // meets its sample at the mixers.
   localparam int SYNC_DELAY = 3;
 
   // ==========================================================================
@@ -90,7 +91,7 @@ module dcr_nco (
   // Prefix adder
   // ==========================================================================
 
-  // Brent-Kung carries: 13 prefix levels for 91 bits, with fan-out of two.
+  // Brent-Kung carries: 13 prefix levels for 91 bits, with low fan-out.
   // Written out because a plain synthesis run turns '+' into a ripple
   // carry, which cannot close the accumulator loops in one cycle.
   function automatic logic [90:0] fast_add(input logic [90:0] a, input logic [90:0] b);

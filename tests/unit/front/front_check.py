@@ -16,11 +16,11 @@ from dcr_frontend import cic, fir, fir_taps, local_oscillator, mix, nco_phases, 
 from gen_cases import compensation_registers  # noqa: E402
 
 SAMPLES = 6000
-CHIRP_STARTS = [2100, 3337, 4844]
+CHIRP_STARTS = [2100, 3343, 4848]
 CHIRP_PROFILES = [3, 5, 3]
-LOAD_LEAD = 20
-NCO_LEAD = 8
-CIC_LATENCY = 23
+LOAD_AHEAD = 20
+NCO_AHEAD = 8
+CIC_LATENCY = 26
 BLOCK = 16
 
 
@@ -42,6 +42,7 @@ def scenario(name, taps, seed):
         table = [int(w) for w in random.integers(0, 1 << 32, 512)]
         table[0:8] = [0x80008000] * 8
         coef = [int(c) for c in random.integers(-32768, 32768, (taps + 1) // 2)]
+        coef[0] = -32768
     else:
         table = table_words()
         coef = compensation_registers(taps)
@@ -87,8 +88,8 @@ def write_stimulus(folder, case):
     for c in range(SAMPLES):
         control[c] = 0
     for start, profile in zip(CHIRP_STARTS, CHIRP_PROFILES):
-        control[start - LOAD_LEAD] |= (1 << 66) | (profile << 63)
-        control[start - NCO_LEAD] |= 1 << 61
+        control[start - LOAD_AHEAD] |= (1 << 66) | (profile << 63)
+        control[start - NCO_AHEAD] |= 1 << 61
         control[start] |= (1 << 62) | (profile << 63)
     with open(os.path.join(folder, "stimulus.hex"), "w") as out:
         for c in range(SAMPLES):
@@ -299,6 +300,7 @@ def check(folder, case):
         failures.append("run too short to check")
     for failure in failures[:20]:
         print("front_check: FAIL " + failure)
+    print("front_check: %s" % ("failed" if failures else "passed"))
     return not failures
 
 

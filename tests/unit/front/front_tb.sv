@@ -77,29 +77,103 @@ module front_tb;
   logic         tbl_refused;
   logic [31:0]  tbl_rdata;
 
-  dcr_adc_capture u_adc_capture (.clk, .rst_n, .adc_data, .adc_valid, .smp);
+  dcr_adc_capture u_adc_capture (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .adc_data  (adc_data),
+    .adc_valid (adc_valid),
+    .smp       (smp)
+  );
 
-  dcr_nco u_nco (.clk, .rst_n, .nco_run, .if_word, .coef_load(nco_load), .coef_words(nco_words),
-                 .sync(sync_nco), .tab_zero, .tab_quad, .tab_addr);
+  dcr_nco u_nco (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .nco_run    (nco_run),
+    .if_word    (if_word),
+    .coef_load  (nco_load),
+    .coef_words (nco_words),
+    .sync       (sync_nco),
+    .tab_zero   (tab_zero),
+    .tab_quad   (tab_quad),
+    .tab_addr   (tab_addr)
+  );
 
-  dcr_sincos_table u_sincos_table (.clk, .rst_n, .nco_run, .tab_zero, .tab_quad, .tab_addr, .lo_cos, .lo_sin,
-                                   .tbl_req, .tbl_we, .tbl_addr, .tbl_wdata, .tbl_done, .tbl_refused, .tbl_rdata);
+  dcr_sincos_table u_sincos_table (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .nco_run     (nco_run),
+    .tab_zero    (tab_zero),
+    .tab_quad    (tab_quad),
+    .tab_addr    (tab_addr),
+    .lo_cos      (lo_cos),
+    .lo_sin      (lo_sin),
+    .tbl_req     (tbl_req),
+    .tbl_we      (tbl_we),
+    .tbl_addr    (tbl_addr),
+    .tbl_wdata   (tbl_wdata),
+    .tbl_done    (tbl_done),
+    .tbl_refused (tbl_refused),
+    .tbl_rdata   (tbl_rdata)
+  );
 
   for (genvar k = 0; k < 5; k++) begin : g_channel
-    dcr_mixer u_mixer (.clk, .rst_n, .x(smp[12*k +: 12]), .lo_cos, .lo_sin,
-                       .out_i(mix_i[16*k +: 16]), .out_q(mix_q[16*k +: 16]));
-    dcr_cic u_cic (.clk, .rst_n, .in_i(mix_i[16*k +: 16]), .in_q(mix_q[16*k +: 16]), .sync(sync_cic[k]),
-                   .sync_profile, .out_valid(cic_valid[k]), .out_i(cic_i[16*k +: 16]),
-                   .out_q(cic_q[16*k +: 16]), .out_tag(cic_tag[k]));
+
+    dcr_mixer u_mixer (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .x      (smp[12*k +: 12]),
+      .lo_cos (lo_cos),
+      .lo_sin (lo_sin),
+      .out_i  (mix_i[16*k +: 16]),
+      .out_q  (mix_q[16*k +: 16])
+    );
+
+    dcr_cic u_cic (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .in_i         (mix_i[16*k +: 16]),
+      .in_q         (mix_q[16*k +: 16]),
+      .sync         (sync_cic[k]),
+      .sync_profile (sync_profile),
+      .out_valid    (cic_valid[k]),
+      .out_i        (cic_i[16*k +: 16]),
+      .out_q        (cic_q[16*k +: 16]),
+      .out_tag      (cic_tag[k])
+    );
+
   end
 
-  dcr_fir #(.FIR_TAPS(FIR_TAPS)) u_fir (.clk, .rst_n, .scan_en(1'b0), .fir_coef, .in_valid(cic_valid[0]),
-                                       .in_i(cic_i), .in_q(cic_q), .in_tag_rx(cic_tag[0]),
-                                       .in_tag_ref(cic_tag[4]), .out_valid(fir_valid), .out_i(fir_i),
-                                       .out_q(fir_q), .out_tag_rx(fir_tag_rx), .out_tag_ref(fir_tag_ref));
+  dcr_fir #(
+    .FIR_TAPS (FIR_TAPS)
+  ) u_fir (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (1'b0),
+    .fir_coef    (fir_coef),
+    .in_valid    (cic_valid[0]),
+    .in_i        (cic_i),
+    .in_q        (cic_q),
+    .in_tag_rx   (cic_tag[0]),
+    .in_tag_ref  (cic_tag[4]),
+    .out_valid   (fir_valid),
+    .out_i       (fir_i),
+    .out_q       (fir_q),
+    .out_tag_rx  (fir_tag_rx),
+    .out_tag_ref (fir_tag_ref)
+  );
 
-  dcr_fft_link u_fft_link (.clk, .rst_n, .in_valid(fir_valid), .in_i(fir_i[63:0]), .in_q(fir_q[63:0]),
-                           .in_tag(fir_tag_rx), .fft_credit, .fft_data, .fft_valid, .drop_pulse);
+  dcr_fft_link u_fft_link (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (fir_valid),
+    .in_i       (fir_i[63:0]),
+    .in_q       (fir_q[63:0]),
+    .in_tag     (fir_tag_rx),
+    .fft_credit (fft_credit),
+    .fft_data   (fft_data),
+    .fft_valid  (fft_valid),
+    .drop_pulse (drop_pulse)
+  );
 
   // ==========================================================================
   // Sequence
@@ -112,6 +186,7 @@ module front_tb;
   int     log_file;
   int     errors = 0;
   int     refusals = 0;
+  int     answers = 0;
   int     table_index = 0;
   int     nco_on;
   int     refusal_at;
@@ -175,6 +250,10 @@ module front_tb;
       end
     end
     $fclose(log_file);
+    if (answers != table_index + 1) begin
+      $display("front_tb: %0d answers to %0d table requests", answers, table_index + 1);
+      errors++;
+    end
     if (refusals != 1) begin
       $display("front_tb: %0d refusals, expected 1", refusals);
       errors++;
@@ -212,6 +291,9 @@ module front_tb;
     end
     if (tbl_done && tbl_refused) begin
       refusals++;
+    end
+    if (tbl_done) begin
+      answers++;
     end
   end
 
