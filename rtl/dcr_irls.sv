@@ -241,16 +241,20 @@ module dcr_irls #(
   lane_ctl_t            issue_ctl;
 
   logic signed [60:0]   wide_0;
-  logic signed [60:0]   wide_1;
+  logic signed [65:0]   wide_1;
   logic signed [5:0]    narrow_0;
   logic signed [5:0]    narrow_1;
-  logic signed [66:0]   product_0;
-  logic signed [66:0]   product_1;
+  logic        [72:0]   lane_row [8];
+  logic        [72:0]   lane_level_1 [6];
+  logic        [72:0]   lane_level_2 [4];
+  logic        [72:0]   lane_level_3 [3];
+  logic        [72:0]   lane_tree_sum;
+  logic        [72:0]   lane_tree_carry;
+  logic        [72:0]   lane_sum_row;
+  logic        [72:0]   lane_carry_row;
   logic signed [72:0]   lane_sum;
   logic signed [77:0]   accumulator;
   logic                 issue_pair_shift;
-  logic                 pair_shift_1;
-  logic                 pair_shift_2;
   lane_ctl_t            ctl_1;
   lane_ctl_t            ctl_2;
   lane_ctl_t            ctl_3;
@@ -259,33 +263,78 @@ module dcr_irls #(
   logic signed [77:0]   acc_base;
   logic signed [77:0]   acc_addend;
 
+  // Radix-4 Booth rows. A negative row is inverted, and its one is added in
+  // a row of its own.
+  function automatic logic [72:0] lane_booth_row(input logic signed [65:0] value, input logic [2:0] bits);
+    logic [72:0] chosen;
+    case (bits)
+      3'b001, 3'b010, 3'b101, 3'b110: chosen = 73'(value);
+      3'b011, 3'b100:                 chosen = 73'(value) << 1;
+      default:                        chosen = '0;
+    endcase
+    return bits[2] ? ~chosen : chosen;
+  endfunction
+
+  function automatic logic [145:0] lane_compress(input logic [72:0] x, input logic [72:0] y, input logic [72:0] z);
+    logic [72:0] sum;
+    logic [72:0] carry;
+    sum   = x ^ y ^ z;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // Operands. The shift of the high pair is applied as the operand is taken.
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      wide_0   <= issue_wide_0;
+      wide_1   <= issue_pair_shift ? (66'(issue_wide_1) <<< 5) : 66'(issue_wide_1);
+      narrow_0 <= issue_narrow_0;
+      narrow_1 <= issue_narrow_1;
+    end
+  end
+
+  // Both products and their sum in carry-save form
+  logic [6:0] booth_0;
+  logic [6:0] booth_1;
+
+  assign booth_0 = {narrow_0, 1'b0};
+  assign booth_1 = {narrow_1, 1'b0};
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      lane_row[k]     = lane_booth_row(66'(wide_0), booth_0[2 * k +: 3]) << (2 * k);
+      lane_row[k + 3] = lane_booth_row(wide_1, booth_1[2 * k +: 3]) << (2 * k);
+    end
+    lane_row[6] = {68'd0, booth_0[6], 1'b0, booth_0[4], 1'b0, booth_0[2]};
+    lane_row[7] = {68'd0, booth_1[6], 1'b0, booth_1[4], 1'b0, booth_1[2]};
+  end
+
+  assign {lane_level_1[1], lane_level_1[0]} = lane_compress(lane_row[0], lane_row[1], lane_row[2]);
+  assign {lane_level_1[3], lane_level_1[2]} = lane_compress(lane_row[3], lane_row[4], lane_row[5]);
+  assign lane_level_1[4]                    = lane_row[6];
+  assign lane_level_1[5]                    = lane_row[7];
+
+  assign {lane_level_2[1], lane_level_2[0]} = lane_compress(lane_level_1[0], lane_level_1[1], lane_level_1[2]);
+  assign {lane_level_2[3], lane_level_2[2]} = lane_compress(lane_level_1[3], lane_level_1[4], lane_level_1[5]);
+
+  assign {lane_level_3[1], lane_level_3[0]} = lane_compress(lane_level_2[0], lane_level_2[1], lane_level_2[2]);
+  assign lane_level_3[2]                    = lane_level_2[3];
+
+  assign {lane_tree_carry, lane_tree_sum} = lane_compress(lane_level_3[0], lane_level_3[1], lane_level_3[2]);
+
+  always_ff @(posedge clk) begin
+    lane_sum_row   <= lane_tree_sum;
+    lane_carry_row <= lane_tree_carry;
+    lane_sum       <= lane_sum_row + lane_carry_row;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wide_0    <= '0;
-      wide_1    <= '0;
-      narrow_0  <= '0;
-      narrow_1  <= '0;
-      product_0 <= '0;
-      product_1 <= '0;
-      lane_sum  <= '0;
-      pair_shift_1 <= 1'b0;
-      pair_shift_2 <= 1'b0;
-      ctl_1     <= '0;
-      ctl_2     <= '0;
-      ctl_3     <= '0;
-      ctl_4     <= TOTAL_KEEP;
+      ctl_1 <= '0;
+      ctl_2 <= '0;
+      ctl_3 <= '0;
+      ctl_4 <= TOTAL_KEEP;
     end else begin
-      if (issue) begin
-        wide_0   <= issue_wide_0;
-        wide_1   <= issue_wide_1;
-        narrow_0 <= issue_narrow_0;
-        narrow_1 <= issue_narrow_1;
-      end
-      product_0 <= wide_0 * narrow_0;
-      product_1 <= wide_1 * narrow_1;
-      pair_shift_1 <= issue_pair_shift;
-      pair_shift_2 <= pair_shift_1;
-      lane_sum     <= 73'(product_0) + (pair_shift_2 ? (73'(product_1) <<< 5) : 73'(product_1));
       if (kill) begin
         ctl_1 <= '0;
         ctl_2 <= '0;
@@ -332,17 +381,28 @@ module dcr_irls #(
     end
   end
 
+  // One adder serves the lanes and the sequencer
+  logic               total_from_lane;
+  logic               total_negate;
+  logic signed [77:0] total_left;
+  logic signed [77:0] total_right;
+  logic signed [77:0] total_next;
+
+  assign total_from_lane = (ctl_4 == TOTAL_ADD) || (ctl_4 == TOTAL_SUB);
+  assign total_negate    = total_from_lane ? (ctl_4 == TOTAL_SUB) : total_subtract;
+  assign total_left      = total_from_lane ? total : total_base;
+  assign total_right     = total_from_lane ? accumulator : total_operand;
+  assign total_next      = total_left + (total_right ^ {78{total_negate}}) + 78'(total_negate);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       total <= '0;
-    end else if (ctl_4 == TOTAL_ADD) begin
-      total <= total + accumulator;
-    end else if (ctl_4 == TOTAL_SUB) begin
-      total <= total - accumulator;
+    end else if (total_from_lane) begin
+      total <= total_next;
     end else if (total_load) begin
       total <= total_load_value;
     end else if (total_direct) begin
-      total <= total_subtract ? (total_base - total_operand) : (total_base + total_operand);
+      total <= total_next;
     end
   end
 
@@ -377,6 +437,20 @@ module dcr_irls #(
   // The quotient is written at the end of the done cycle, before any reader
   assign div_idle         = !div_busy;
   assign div_to_coef_next = (state == ST_BACK_DIV);
+
+  // Each solve writes these before it reads them, so they carry no reset
+  always_ff @(posedge clk) begin
+    if (div_done && !div_to_coef) begin
+      lower[div_target] <= div_quotient[47:0];
+    end
+    if (!kill && state == ST_E_END) begin
+      if (column != row) begin
+        scaled[column] <= total[47:0];
+      end else begin
+        pivot[row] <= total[47:0];
+      end
+    end
+  end
 
   // ==========================================================================
   // Product operands
@@ -541,6 +615,40 @@ module dcr_irls #(
   assign rounded        = (33'(total_sat) + 33'sh8000) >>> 16;
   assign generator_wide = rounded <<< 16;
 
+  // Operands of the product loops and the write-out are loaded before every
+  // use, so they carry no reset
+  always_ff @(posedge clk) begin
+    if (!kill) begin
+      case (state)
+        ST_PREP: begin
+          multiplier_bits <= operand_x;
+        end
+        ST_ISSUE: begin
+          multiplier_bits <= multiplier_bits >>> 10;
+        end
+        ST_CS_WAIT: begin
+          if (wait_count == 2'd0) begin
+            captured <= cs_rdata;
+          end
+        end
+        ST_ROUND_1: begin
+          total_sat <= saturate_32(total);
+        end
+        ST_ROUND_2: begin
+          if (generator_wide > 33'sh7FFF_FFFF) begin
+            generator_word <= 32'sh7FFF_FFFF;
+          end else begin
+            generator_word <= generator_wide[31:0];
+          end
+        end
+        ST_ROUND_3: begin
+          residual_word <= total_sat - generator_word;
+        end
+        default: ;
+      endcase
+    end
+  end
+
   // ==========================================================================
   // Sequencer
   // ==========================================================================
@@ -643,33 +751,21 @@ module dcr_irls #(
       pair           <= '0;
       pair_count     <= '0;
       shift_left     <= '0;
-      multiplier_bits <= '0;
       wait_count     <= '0;
       word_j         <= '0;
-      captured       <= '0;
-      total_sat      <= '0;
-      generator_word <= '0;
-      residual_word  <= '0;
       cs_we          <= 1'b0;
       cs_snap        <= 1'b0;
       cs_word        <= '0;
       cs_wdata       <= '0;
       div_to_coef    <= 1'b0;
       div_target     <= '0;
-      for (int n = 0; n < 15; n++) lower[n] <= '0;
-      for (int n = 0; n < 6; n++) pivot[n] <= '0;
-      for (int n = 0; n < 5; n++) scaled[n] <= '0;
       for (int n = 0; n < 6; n++) coef[n] <= '0;
     end else begin
       pass_start <= 1'b0;
 
       // Quotients land in their register when the divider ends
-      if (div_done) begin
-        if (div_to_coef) begin
-          coef[div_target[2:0]] <= 61'(div_quotient);
-        end else begin
-          lower[div_target] <= div_quotient[47:0];
-        end
+      if (div_done && div_to_coef) begin
+        coef[div_target[2:0]] <= 61'(div_quotient);
       end
 
       if (kill) begin
@@ -758,10 +854,8 @@ module dcr_irls #(
 
           ST_E_END: begin
             if (column != row) begin
-              scaled[column] <= total[47:0];
-              state          <= ST_DIV_L;
+              state <= ST_DIV_L;
             end else begin
-              pivot[row] <= total[47:0];
               if ($signed(total[47:0]) <= 48'sd0) begin
                 state      <= ST_FINISH;
                 skip_pulse <= 1'b1;
@@ -867,9 +961,8 @@ module dcr_irls #(
           // Product loops
           // ------------------------------------------------------------------
           ST_PREP: begin
-            multiplier_bits <= operand_x;
-            pair            <= 3'd0;
-            shift_left      <= corr_shift;
+            pair       <= 3'd0;
+            shift_left <= corr_shift;
             case (loop_kind)
               LOOP_INIT_S, LOOP_INIT_D: pair_count <= 3'd2;
               LOOP_CORR:                pair_count <= 3'd1;
@@ -879,8 +972,7 @@ module dcr_irls #(
           end
 
           ST_ISSUE: begin
-            multiplier_bits <= multiplier_bits >>> 10;
-            pair            <= pair + 3'd1;
+            pair <= pair + 3'd1;
             if (pair == last_pair) begin
               if (loop_kind == LOOP_CORR) begin
                 state <= ST_SHIFT;
@@ -975,8 +1067,7 @@ module dcr_irls #(
           ST_CS_WAIT: begin
             wait_count <= wait_count - 2'd1;
             if (wait_count == 2'd0) begin
-              captured <= cs_rdata;
-              state    <= ST_STEP;
+              state <= ST_STEP;
             end
           end
 
@@ -1048,27 +1139,20 @@ module dcr_irls #(
           end
 
           ST_ROUND_1: begin
-            total_sat <= saturate_32(total);
-            state     <= ST_ROUND_2;
+            state <= ST_ROUND_2;
           end
 
           ST_ROUND_2: begin
-            if (generator_wide > 33'sh7FFF_FFFF) begin
-              generator_word <= 32'sh7FFF_FFFF;
-            end else begin
-              generator_word <= generator_wide[31:0];
-            end
             state <= ST_ROUND_3;
           end
 
           ST_ROUND_3: begin
-            residual_word <= total_sat - generator_word;
-            cs_we         <= 1'b1;
-            cs_snap       <= 1'b0;
-            cs_word       <= {1'b0, word_j};
-            cs_wdata      <= generator_word;
-            after         <= AFTER_P_WRITE;
-            state         <= ST_CS_REQ;
+            cs_we    <= 1'b1;
+            cs_snap  <= 1'b0;
+            cs_word  <= {1'b0, word_j};
+            cs_wdata <= generator_word;
+            after    <= AFTER_P_WRITE;
+            state    <= ST_CS_REQ;
           end
 
           ST_WRITE_R: begin

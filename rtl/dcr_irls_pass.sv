@@ -238,12 +238,10 @@ module dcr_irls_pass (
   assign lane_accumulate = entry_valid(slot, count, 6) && (lane_index >= 11'd2);
   assign lane_commit     = odd && entry_valid(slot, count, 6) && (lane_index >= 11'd1);
 
-  // Entries 0 and 1 set the start of the residual recursion
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_power <= '0;
-      first_step  <= '0;
-    end else if (running && odd && slot == 11'd7) begin
+  // Entries 0 and 1 set the start of the residual recursion. Every pass
+  // writes them before the solve reads them, so they carry no reset.
+  always_ff @(posedge clk) begin
+    if (running && odd && slot == 11'd7) begin
       first_power[0] <= power_2[5];
       first_power[1] <= power_3[4];
       first_power[2] <= power_4[2];
@@ -266,11 +264,14 @@ module dcr_irls_pass (
   logic [2:0]         weight_2;
   logic [2:0]         weight_3;
   logic [2:0]         new_weight;
-  logic [48:0]        residual_abs;
+  logic               residual_large;
+  logic [20:0]        residual_low;
   logic [17:0]        deviation_abs;
 
-  assign residual_abs  = residual[48] ? 49'(-residual) : 49'(residual);
-  assign deviation_abs = deviation_0[17] ? 18'(-deviation_0) : 18'(deviation_0);
+  // |r| saturated at 21 bits, without a full-width negation
+  assign residual_large = residual[48] ? !((&residual[48:21]) && (|residual[20:0])) : (|residual[48:21]);
+  assign residual_low   = residual[48] ? 21'(-residual[20:0]) : residual[20:0];
+  assign deviation_abs  = deviation_0[17] ? 18'(-deviation_0) : 18'(deviation_0);
 
   always_comb begin
     if (!entry_valid(slot, count, 10)) begin
@@ -327,7 +328,7 @@ module dcr_irls_pass (
           end
         end
       end else begin
-        magnitude <= (residual_abs > 49'h1FFFFF) ? 21'h1FFFFF : residual_abs[20:0];
+        magnitude <= residual_large ? 21'h1FFFFF : residual_low;
       end
     end
   end

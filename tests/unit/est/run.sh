@@ -22,7 +22,7 @@ case "$bench" in
     python3 "$here/est_vectors.py" fits "$out/fits.txt" --seed "$seed" --taps "$taps" --cases "$fits"
     verilator --binary --timing -j 2 -Wno-fatal -Wno-DECLFILENAME --top-module irls_tb \
       -GFIR_TAPS="$taps" -GVECTORS="\"$out/fits.txt\"" --Mdir "$out/obj" -o irls_tb \
-      "$root"/tests/unit/front/kit_cells.sv "$rtl"/dcr_clock_gate.sv \
+      "$root"/tests/unit/front/clock_gate_cell.sv "$rtl"/dcr_clock_gate.sv \
       "$rtl"/dcr_irls_mult.sv "$rtl"/dcr_irls_divider.sv "$rtl"/dcr_irls_pass.sv \
       "$rtl"/dcr_irls.sv "$here/irls_tb.sv" > "$out/build.log" 2>&1
     ;;
