@@ -371,7 +371,7 @@ def summary(name, result):
 
 def main():
     parser = argparse.ArgumentParser(description="Write tests/cases from the reference model.")
-    parser.add_argument("--fir-taps", type=int, default=15)
+    parser.add_argument("--fir-taps", type=int, default=11)
     parser.add_argument("--out", default=os.path.join(REPOSITORY, "tests", "cases"))
     parser.add_argument("--cases", nargs="*", default=list(CASES))
     parser.add_argument("--no-timing-check", action="store_true")

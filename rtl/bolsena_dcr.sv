@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module bolsena_dcr #(
-  parameter int FIR_TAPS = 15
+  parameter int FIR_TAPS = 11
 ) (
   // Clocks, resets, test
   input  logic        clk_smp,
