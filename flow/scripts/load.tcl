@@ -1,0 +1,67 @@
+# ------------------------------------------------------------------
+# load.tcl : views, corners and constraints for each stage
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set flow_dir     $::env(FLOW_DIR)
+set views_dir    $::env(VIEWS_DIR)
+set project_root $::env(PROJECT_ROOT)
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_libs    $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+
+# Slow corner for setup, fast corner for hold. The SRAMs have a typical
+# view only, which both corners take with the SDC's 10% derate.
+proc read_timing_views {} {
+    global cell_libs views_dir sram_masters
+    define_corners ss ff
+    # The same SRAM view is read once for each corner
+    suppress_message STA 1140
+    read_liberty -corner ss $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
+    read_liberty -corner ff $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
+    foreach master $sram_masters {
+        read_liberty -corner ss $views_dir/${master}_TT_1p8V_25C.lib
+        read_liberty -corner ff $views_dir/${master}_TT_1p8V_25C.lib
+    }
+}
+
+proc read_physical_views {} {
+    global platform_dir views_dir sram_masters
+    read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+    read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+    foreach master $sram_masters {
+        read_lef $views_dir/$master.lef
+    }
+}
+
+# The flow's SDC leaves scan_en and scan_mode free, so that repair sees
+# shift paths as well as functional ones.
+proc read_constraints {} {
+    global project_root platform_dir dont_use_cells
+    read_sdc $project_root/flow/sdc/flow.sdc
+    source $platform_dir/setRC.tcl
+    foreach pattern $dont_use_cells {
+        set_dont_use [get_lib_cells */$pattern]
+    }
+}
+
+proc load_stage {odb} {
+    global flow_dir
+    read_timing_views
+    read_db $flow_dir/$odb
+    read_constraints
+}
+
+proc save_stage {odb} {
+    global flow_dir
+    write_db $flow_dir/$odb
+}
+
+proc um {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}

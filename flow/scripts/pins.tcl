@@ -1,0 +1,67 @@
+# ------------------------------------------------------------------
+# pins.tcl : port placement by edge
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+
+load_stage 2_2_macros.odb
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+
+# Band between the SRAM rows, and the free spans at the row ends
+set band_bottom [dbu [$core yMin]]
+set band_top    [dbu [$core yMax]]
+set north_east  [dbu [$core xMin]]
+set south_west  [dbu [$core xMax]]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] > [$core yCenter]} {
+        set band_top   [expr {min($band_top, [dbu [$box yMin]])}]
+        set north_east [expr {max($north_east, [dbu [$box xMax]])}]
+    } else {
+        set band_bottom [expr {max($band_bottom, [dbu [$box yMax]])}]
+        set south_west  [expr {min($south_west, [dbu [$box xMin]])}]
+    }
+}
+set margin $macro_edge_offset
+set band   "[expr {$band_bottom + $margin}]-[expr {$band_top - $margin}]"
+
+# ==================================================================
+# West: ADC bus, clk_smp at the south end
+# ==================================================================
+
+set clock_low [dbu [$core yMin]]
+set_io_pin_constraint -pin_names {clk_smp} \
+    -region left:$clock_low-[expr {$clock_low + $pin_clock_window}]
+set_io_pin_constraint -pin_names [concat [get_ports {adc_data[*]}] [get_ports {adc_valid rst_smp_n}]] \
+    -region left:$band
+
+# ==================================================================
+# South: chirp generator, west of u_coef_ram
+# ==================================================================
+
+set_io_pin_constraint -pin_names [get_ports chirp_*] \
+    -region bottom:[expr {[dbu [$core xMin]] + $margin}]-[expr {$south_west - $margin}]
+
+# ==================================================================
+# East: range FFT credit link
+# ==================================================================
+
+set_io_pin_constraint -pin_names [get_ports fft_*] -region right:$band
+
+# ==================================================================
+# North: register ring and scan, east of u_hist_ram1
+# ==================================================================
+
+set_io_pin_constraint -pin_names [concat [get_ports ring_*] [get_ports {clk_ring rst_ring_n}] \
+                                      [get_ports scan_*] [get_ports clk_scan]] \
+    -region top:[expr {$north_east + $margin}]-[expr {[dbu [$core xMax]] - $margin}]
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -corner_avoidance $margin -min_distance 2
+
+save_stage 2_3_pins.odb
