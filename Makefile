@@ -141,7 +141,7 @@ $(FLOW_DIR)/reports/placed.rpt: $(FLOW_DIR)/3_3_place.odb scripts/report_placed.
 ci: ci-bench ci-flow ci-early ci-floorplan
 
 ci-bench:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants -j 4 --out build/signoff/ci-bench
 
 # Through global placement, scan stitching and legalization, which the
 # supply check needs, with the flow's own checks

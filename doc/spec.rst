@@ -225,8 +225,9 @@ fft_credit. The link counts credits from zero after reset and saturates at
 held and dropped whole otherwise. A dropped frame is counted (``LINK_DROPS``)
 and flagged in the next header. Frames are never queued, so bursts start 16
 cycles apart, and the receiver finds each frame's first beat as the first
-valid cycle after an idle one. A credit that arrives in the cycle of a send
-is counted.
+valid cycle after an idle one. A credit pulse is registered at the port and
+counts toward a frame's decision from the second cycle after it, and no
+credit is lost, also in the cycle of a send.
 
 8. Reference phase and history
 ==============================

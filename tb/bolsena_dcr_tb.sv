@@ -295,8 +295,12 @@ module bolsena_dcr_tb;
   logic [7:0]  resp_bytes [8];
   int          resp_len        = 0;
   longint      req_first_edge  = 0;
+  logic [7:0]  log_first  [64];
+  logic [7:0]  log_status [64];
+  logic [31:0] log_data   [64];
   bit          req_started     = 1'b0;
   int          access_count    = 0;
+  event        resp_byte;
 
   // ==========================================================================
   // Case files
@@ -784,6 +788,7 @@ module bolsena_dcr_tb;
         if (resp_len < 8)
           resp_bytes[resp_len] = ring_out_data;
         resp_len++;
+        -> resp_byte;
       end
       else begin
         if (ring_out_data != 8'h00)
@@ -800,6 +805,9 @@ module bolsena_dcr_tb;
             resp_data     = {resp_bytes[2], resp_bytes[3], resp_bytes[4], resp_bytes[5]};
             resp_end_edge = edge_count;
             ring_open     = 1'b0;
+            log_first[resp_total % 64]  = resp_bytes[0];
+            log_status[resp_total % 64] = resp_status;
+            log_data[resp_total % 64]   = resp_data;
             resp_total++;
           end
           resp_len = 0;
@@ -1207,7 +1215,9 @@ module bolsena_dcr_tb;
     history_done = 1'b1;
   endtask
 
-  task automatic case_run(input string name, input bit workload);
+  // Without fresh, the run goes on from the rst_smp_n pulse that came before,
+  // and the caller returns the initial credits.
+  task automatic case_run(input string name, input bit workload, input bit fresh);
     bit          ok;
     longint      first_ramp;
     longint      end_sample;
@@ -1222,11 +1232,13 @@ module bolsena_dcr_tb;
     // reset and setup
     link_cmp_on  = 1'b0;
     chirp_cmp_on = 1'b0;
-    reset_both(400.0);
+    if (fresh) begin
+      reset_both(400.0);
+      credits_start();
+    end
     chirp_ptr        = 0;
     chirp_mismatches = 0;
     chirp_cmp_on     = meta_mem[2][1];
-    credits_start();
     expect_steady = 1'b1;
     case_setup();
 
@@ -1475,7 +1487,7 @@ module bolsena_dcr_tb;
   // ==========================================================================
 
   task automatic test_case(input string name, input bit workload);
-    case_run(name, workload);
+    case_run(name, workload, 1'b1);
     if (max_gap != 16)
       fail($sformatf("case %s: largest output interval %0d cycles, not 16", name, max_gap));
   endtask
@@ -1909,6 +1921,125 @@ module bolsena_dcr_tb;
     ring_quiet(100);
     reg_expect(A_IF_WORD, 32'h0, "IF_WORD after frames of the wrong length");
     reg_expect(A_ID, 32'h4443_5201, "ID after frames of the wrong length");
+    ring_spacing();
+  endtask
+
+  // ==========================================================================
+  // Test: ring requests at the closest spacing
+  // ==========================================================================
+
+  // Returns just after the rising edge at which the current response's byte
+  // count reaches count, so that a frame begun next has its first byte
+  // sampled in the following cycle.
+  task automatic wait_response_byte(input int count, output bit seen);
+    int waited;
+    waited = 0;
+    seen   = 1'b0;
+    while (!seen && waited < 400) begin
+      @(posedge clk_ring);
+      #1.0;
+      waited++;
+      seen = (resp_len == count);
+    end
+  endtask
+
+  task automatic ring_spacing();
+    localparam int REQUESTS = 24;
+    logic [15:0] address [4];
+    logic [31:0] mask [4];
+    logic [31:0] shadow [4];
+    logic [7:0]  first [REQUESTS];
+    bit          write [REQUESTS];
+    logic [31:0] expected [REQUESTS];
+    logic [31:0] value;
+    logic [31:0] held;
+    logic [7:0]  status;
+    bit          seen;
+    bit          got;
+    int          prior;
+    int          slot;
+
+    address[0] = A_IF_WORD;
+    address[1] = A_FIT_THRESH;
+    address[2] = A_REF_SLOPE;
+    address[3] = A_TABLE + 16'd7;
+    mask[0]    = 32'hFFFF_FFFF;
+    mask[1]    = 32'h0003_FFFF;
+    mask[2]    = 32'h00FF_FFFF;
+    mask[3]    = 32'hFFFF_FFFF;
+    for (int r = 0; r < 4; r++)
+      reg_read(address[r], shadow[r]);
+
+    // writes and read-backs back to back, tags running through 7'h7F
+    ring_tag = 117;
+    prior    = resp_total;
+    for (int i = 0; i < REQUESTS; i++) begin
+      slot     = (i / 2) % 4;
+      write[i] = (i % 2 == 0) || (i % 7 == 3);
+      if (write[i]) begin
+        value         = rnd();
+        shadow[slot]  = value & mask[slot];
+        expected[i]   = 32'h0;
+      end
+      else begin
+        value       = 32'h0;
+        expected[i] = shadow[slot];
+      end
+      if (i > 0) begin
+        wait_response_byte(6, seen);
+        if (!seen) begin
+          fail($sformatf("closest spacing: no response byte 6 to request %0d", i - 1));
+          break;
+        end
+      end
+      ring_send(write[i], address[slot], value, 1'b0);
+      first[i] = {write[i], 7'(ring_tag)};
+    end
+    ring_wait(prior + REQUESTS - 1, 600, got, status, value);
+    ring_quiet(40);
+    if (resp_total != prior + REQUESTS)
+      fail($sformatf("closest spacing: %0d responses to %0d requests", resp_total - prior, REQUESTS));
+    else
+      for (int i = 0; i < REQUESTS; i++) begin
+        slot = (prior + i) % 64;
+        if (log_first[slot] != first[i] || log_status[slot] != ST_DONE || log_data[slot] != expected[i])
+          fail($sformatf("closest spacing: request %0d (%h) answered %h status %h data %h, expected data %h",
+                         i, first[i], log_first[slot], log_status[slot], log_data[slot], expected[i]));
+      end
+    for (int r = 0; r < 4; r++)
+      reg_expect(address[r], shadow[r], "register after requests at the closest spacing");
+
+    // Each pass takes seven requests, so the second meets every frame with
+    // the other toggle parity of the handshake.
+    for (int parity = 0; parity < 2; parity++) begin
+      // a frame whose first byte meets the last response byte is discarded
+      held  = rnd() & 32'h0003_FFFF;
+      prior = resp_total;
+      ring_send(1'b1, A_FIT_THRESH, held, 1'b0);
+      wait_response_byte(5, seen);
+      if (!seen)
+        fail("no fifth response byte to the write before an overlapping frame");
+      raw_frame(8'h80 | 8'h58, 7);
+      ring_wait(prior, 600, got, status, value);
+      if (!got || status != ST_DONE)
+        fail($sformatf("write before a frame that meets its last response byte answered %h", status));
+      ring_quiet(200);
+      reg_expect(A_FIT_THRESH, held, "write followed by a frame meeting its last response byte");
+      reg_expect(A_IF_WORD, shadow[0], "IF_WORD after a frame meeting the last response byte");
+
+      // a write held while an overlapping write frame arrives
+      held  = rnd() & 32'h0003_FFFF;
+      prior = resp_total;
+      ring_send(1'b1, A_FIT_THRESH, held, 1'b0);
+      raw_frame(8'h80 | 8'h59, 7);
+      ring_wait(prior, 600, got, status, value);
+      if (!got || status != ST_DONE)
+        fail($sformatf("write overlapped by a second write frame answered %h", status));
+      ring_quiet(200);
+      reg_expect(A_FIT_THRESH, held, "write overlapped by a second write frame");
+      reg_expect(A_IF_WORD, shadow[0], "IF_WORD after a discarded overlapping write");
+      reg_expect(A_ID, 32'h4443_5201, "ID between overlap trials");
+    end
   endtask
 
   // ==========================================================================
@@ -2143,6 +2274,54 @@ module bolsena_dcr_tb;
         reset_trial(kind, target, offset, (parities == 2) ? p : (offset % 2));
   endtask
 
+  // A write whose first byte is sampled at clk_ring edge start relative to the
+  // first edge with rst_smp_n high (1 is that edge, 0 and below fall in the
+  // reset). The pulse starts 5 ns after a falling edge, so that it ends
+  // 20 ns ahead of a rising one.
+  task automatic straddle_trial(input int start);
+    logic [31:0] fresh;
+    logic [31:0] value;
+    logic [7:0]  status;
+    longint      first_high;
+    bit          got;
+    int          prior;
+
+    fresh = rnd() & 32'h0003_FFFF;
+    if (fresh == 32'h0000_0400)
+      fresh = 32'h0000_0401;
+    @(negedge clk_ring);
+    #5.0;
+    first_high = ring_high + 6;
+    prior      = resp_total;
+    rst_smp_n  = 1'b0;
+    fork
+      begin
+        #250.0;
+        rst_smp_n = 1'b1;
+      end
+      begin
+        wait (ring_high >= first_high + start - 2);
+        ring_send(1'b1, A_FIT_THRESH, fresh, 1'b0);
+      end
+    join
+    ring_wait(prior, 400, got, status, value);
+    if (!got)
+      fail($sformatf("write starting at edge %0d of the rst_smp_n release: no response", start));
+    else if (start >= 3 && status != ST_DONE)
+      fail($sformatf("write starting at edge %0d after rst_smp_n: answered %h", start, status));
+    else if (status != ST_DONE && status != ST_RESET)
+      fail($sformatf("write starting at edge %0d of the rst_smp_n release: answered %h", start, status));
+    wait (stream >= 4);
+    reg_read(A_FIT_THRESH, value);
+    if (got && status == ST_DONE && value != fresh)
+      fail($sformatf("write starting at edge %0d of the rst_smp_n release answered 0x00, FIT_THRESH %h, written %h",
+                     start, value, fresh));
+    if (got && status == ST_RESET && value != fresh && value != 32'h0000_0400)
+      fail($sformatf("write starting at edge %0d of the rst_smp_n release: FIT_THRESH %h, neither reset nor %h",
+                     start, value, fresh));
+    note($sformatf("write starting at edge %0d of the rst_smp_n release answered %h", start, status));
+  endtask
+
   task automatic test_resets();
     longint      start_edge;
     int          length;
@@ -2216,6 +2395,10 @@ module bolsena_dcr_tb;
     end
     note($sformatf("%0d reset trials over %0d offsets: %0d without response, %0d answered 0x03, %0d responses cut",
                    sweep_runs, length + 1, sweep_lost, sweep_error, resp_cut));
+
+    // requests whose bytes meet the release of rst_smp_n
+    for (int start = -3; start <= 5; start++)
+      straddle_trial(start);
   endtask
 
   // ==========================================================================
@@ -2386,6 +2569,393 @@ module bolsena_dcr_tb;
   endtask
 
   // ==========================================================================
+  // Test: fits interrupted by ramp starts, CORR_EN and resets
+  // ==========================================================================
+
+  // Idle chirps (no ADC input, NCO stopped) leave the same history in every
+  // buffer, a line of slope IDLE_SLOPE, so every fit adds the same correction
+  // to its snapshot. The first fit runs from an empty snapshot and shows it.
+  localparam int          IDLE_PROFILE   = 3;
+  localparam int          SPARSE_PROFILE = 6;
+  localparam logic [31:0] IDLE_SLOPE     = 32'h0000_4000;
+  localparam logic [31:0] IDLE_ONE_PASS  = 32'h0000_0002;
+  localparam logic [31:0] IDLE_TWO_PASS  = 32'h0000_0012;
+  localparam longint      FULL_CHIRP     = 16384;
+
+  longint      idle_corr [6];
+  logic [31:0] idle_set [14];
+  longint      fit_latency   = 0;
+  longint      fit_length    = 0;
+  longint      pass_length   = 0;
+  logic [31:0] exp_count     = 32'h0;
+  logic [31:0] exp_aborts    = 32'h0;
+  logic [31:0] exp_skips     = 32'h0;
+  logic [31:0] exp_deviation = 32'h0;
+  logic [31:0] exp_residual  = 32'h0;
+  logic [31:0] exp_passes    = 32'h0;
+
+  function automatic longint sat32(input longint value);
+    if (value > 64'sh7FFF_FFFF)
+      return 64'sh7FFF_FFFF;
+    if (value < -64'sh8000_0000)
+      return -64'sh8000_0000;
+    return value;
+  endfunction
+
+  function automatic longint idle_entry(input longint theta, input int k);
+    return sat18(theta - ((longint'(k) * longint'(signed'(IDLE_SLOPE[23:0]))) >>> 8));
+  endfunction
+
+  // rst_smp_n alone at its minimum, with the bench's sample-side plans dropped
+  task automatic smp_reset_pulse(input real hold_ns);
+    longint release_edge;
+    rst_smp_n   = 1'b0;
+    adc_mode    = ADC_ZERO;
+    credit_auto = 1'b0;
+    credit_hold = 1'b0;
+    clear_schedule();
+    #(hold_ns);
+    rst_smp_n    = 1'b1;
+    release_edge = ring_high;
+    wait (stream >= 16 && ring_high >= release_edge + 3);
+  endtask
+
+  task automatic idle_setup(input logic [31:0] control);
+    reg_write(A_REF_SLOPE, IDLE_SLOPE);
+    reg_write(A_PROFILE_CFG + 16'(SPARSE_PROFILE), 32'h3);
+    reg_write(A_CTRL, control);
+  endtask
+
+  task automatic fit_status_expect(input string what);
+    reg_expect(A_FIT_COUNT, exp_count, what);
+    reg_expect(A_FIT_ABORTS, exp_aborts, what);
+    reg_expect(A_FIT_SKIPS, exp_skips, what);
+    reg_expect(A_FIT_DEVIATION, exp_deviation, what);
+    reg_expect(A_FIT_RESIDUAL, exp_residual, what);
+    reg_expect(A_FIT_PASSES_RUN, exp_passes, what);
+  endtask
+
+  // Polls STATUS from the ramp start that closes the buffer. The estimate is
+  // the middle of the last idle poll and the first busy one.
+  task automatic fit_start_latency(input int index, output longint latency);
+    logic [31:0] value;
+    longint      idle_edge;
+    wait_ramp(index);
+    idle_edge = ramp_edge[index];
+    latency   = -1;
+    for (int poll = 0; poll < 80 && latency < 0; poll++) begin
+      reg_read(A_STATUS, value);
+      if (value[0])
+        latency = (idle_edge + req_first_edge + 20) / 2 - ramp_edge[index];
+      else
+        idle_edge = req_first_edge + 20;
+    end
+    if (latency < 0)
+      fail("STATUS never showed the fit busy after the ramp start that closed its buffer");
+  endtask
+
+  task automatic wait_commit(input int since, input longint limit_edge, output bit got);
+    while (commit_total == since && edge_count < limit_edge)
+      wait_samples(8);
+    got = (commit_total != since);
+  endtask
+
+  // words a fit of an idle chirp writes on top of its snapshot
+  task automatic check_fit_words(input logic [31:0] snapshot [14], input string what);
+    logic [31:0] expected [14];
+    longint      total;
+    longint      coarse;
+    int          last;
+    for (int j = 0; j < 6; j++) begin
+      total  = sat32(longint'(signed'(snapshot[j])) + longint'(signed'(snapshot[8 + j])) + idle_corr[j]);
+      coarse = sat32(((total + 32768) >>> 16) << 16);
+      expected[j]     = 32'(coarse);
+      expected[8 + j] = 32'(total - coarse);
+    end
+    expected[6] = snapshot[6] + 32'h1;
+    expected[7] = snapshot[7];
+    for (int w = 0; w < 14; w++) begin
+      reg_read(A_COEF + 16'(16 * IDLE_PROFILE + w), idle_set[w]);
+      if (idle_set[w] != expected[w])
+        fail($sformatf("%s: COEF word %0d reads %h, expected %h", what, w, idle_set[w], expected[w]));
+    end
+    last = commit_total - 1;
+    if (last < 0 || last >= COMMIT_DEPTH || commit_prof[last] != IDLE_PROFILE)
+      fail($sformatf("%s: the last set on the chirp port is not profile %0d's", what, IDLE_PROFILE));
+    else
+      for (int w = 0; w < 8; w++)
+        if (commit_words[last][w] != expected[w])
+          fail($sformatf("%s: chirp port word %0d %h, expected %h", what, w, commit_words[last][w], expected[w]));
+  endtask
+
+  task automatic read_snapshot(input int buffer, output logic [31:0] snapshot [14]);
+    for (int w = 0; w < 14; w++)
+      reg_read(A_SNAP + 16'(16 * buffer + w), snapshot[w]);
+  endtask
+
+  task automatic compare_sets(input logic [31:0] seen [14], input logic [31:0] expected [14], input string what);
+    for (int w = 0; w < 14; w++)
+      if (seen[w] != expected[w])
+        fail($sformatf("%s: word %0d %h, expected %h", what, w, seen[w], expected[w]));
+  endtask
+
+  task automatic store_unchanged(input string what);
+    logic [31:0] seen [14];
+    for (int w = 0; w < 14; w++)
+      reg_read(A_COEF + 16'(16 * IDLE_PROFILE + w), seen[w]);
+    compare_sets(seen, idle_set, what);
+  endtask
+
+  // rst_smp_n offset cycles after a ramp start, then the reset state
+  task automatic fit_reset(input int index, input longint offset, input string what);
+    int commits;
+    wait_ramp(index);
+    commits = commit_total;
+    wait_edge(ramp_edge[index] + offset);
+    #3.0;
+    if (commit_total != commits)
+      fail($sformatf("reset in a fit's %s: the fit had committed %0d cycles after its ramp start", what, offset));
+    note($sformatf("rst_smp_n in a fit's %s, %0d cycles after the ramp start", what, offset));
+    smp_reset_pulse(250.0);
+    commits = commit_total;
+    wait_samples(400);
+    if (commit_total != commits || cw_next_word != 0)
+      fail($sformatf("chirp port writes after rst_smp_n in a fit's %s", what));
+    reg_expect(A_CTRL, 32'h0000_0030, {"CTRL after rst_smp_n in a fit's ", what});
+    reg_expect(A_STATUS, 32'h0, {"STATUS after rst_smp_n in a fit's ", what});
+    reg_expect(A_REF_SLOPE, 32'h0, {"REF_SLOPE after rst_smp_n in a fit's ", what});
+    exp_count     = 32'h0;
+    exp_aborts    = 32'h0;
+    exp_skips     = 32'h0;
+    exp_deviation = 32'h0;
+    exp_residual  = 32'h0;
+    exp_passes    = 32'h0;
+    fit_status_expect({"fit status after rst_smp_n in a fit's ", what});
+  endtask
+
+  task automatic test_interruptions();
+    logic [31:0] empty [14];
+    logic [31:0] snapshot [14];
+    logic [31:0] value;
+    logic [31:0] fresh;
+    logic [31:0] old_word;
+    logic [7:0]  status;
+    int          ramp [10];
+    int          commits;
+    int          prior;
+    bit          got;
+    longint      theta;
+    longint      deviation;
+    longint      sum;
+    longint      solve_start;
+    longint      solve_end;
+    longint      sparse_length;
+
+    theta     = idle_theta16();
+    deviation = 0;
+    sum       = 0;
+    for (int k = 0; k < 1024; k++) begin
+      if (idle_entry(theta, k) > deviation)
+        deviation = idle_entry(theta, k);
+      if (-idle_entry(theta, k) > deviation)
+        deviation = -idle_entry(theta, k);
+      sum += idle_entry(theta, k);
+    end
+    for (int w = 0; w < 14; w++)
+      empty[w] = 32'h0;
+
+    reset_both(400.0);
+    credits_start();
+    expect_steady = 1'b1;
+    idle_setup(IDLE_ONE_PASS);
+
+    // one-pass fit from an empty snapshot: latency, length and correction
+    ramp[0] = schedule_ramp(sample_at_phase(40, 4), IDLE_PROFILE, KIND_PLAIN, 0.0);
+    ramp[1] = schedule_ramp(ramp_at[ramp[0]] + FULL_CHIRP, IDLE_PROFILE, KIND_PLAIN, 0.0);
+    commits = commit_total;
+    fit_start_latency(ramp[1], fit_latency);
+    wait_commit(commits, ramp_edge[ramp[1]] + 14000, got);
+    if (!got || fit_latency < 0) begin
+      fail("the first idle fit did not commit, interruptions not run");
+      return;
+    end
+    fit_length = commit_start_edge[commits] - ramp_edge[ramp[1]];
+    for (int j = 0; j < 6; j++) begin
+      reg_read(A_COEF + 16'(16 * IDLE_PROFILE + j), value);
+      reg_read(A_COEF + 16'(16 * IDLE_PROFILE + 8 + j), fresh);
+      idle_corr[j] = longint'(signed'(value)) + longint'(signed'(fresh));
+      if (value[15:0] != 16'h0 || longint'(signed'(fresh)) < -32768 || longint'(signed'(fresh)) > 32767)
+        fail($sformatf("first idle fit: P%0d %h and R%0d %h are not a 16-bit rounding", j, value, j, fresh));
+    end
+    note($sformatf("idle fit: busy %0d cycles after the ramp start, first chirp write after %0d", fit_latency,
+                   fit_length));
+    check_fit_words(empty, "first idle fit");
+    exp_count     = 32'd1;
+    exp_deviation = 32'(deviation);
+    exp_residual  = 32'h0;
+    exp_passes    = 32'd1;
+    fit_status_expect("first idle fit, one pass");
+    reg_expect(A_STATUS, (32'h1 << (8 + IDLE_PROFILE)) | 32'h2, "STATUS after the first idle fit");
+    read_snapshot(0, snapshot);
+    compare_sets(snapshot, empty, "SNAP of a chirp on a profile not written since reset");
+
+    // two-pass fit that ends after pass 1, from an empty snapshot
+    reg_write(A_CTRL, IDLE_TWO_PASS);
+    ramp[2] = schedule_ramp(ramp_at[ramp[1]] + FULL_CHIRP, IDLE_PROFILE, KIND_PLAIN, 0.0);
+    wait_ramp(ramp[2]);
+    commits = commit_total;
+    wait_commit(commits, ramp_edge[ramp[2]] + 14000, got);
+    if (!got) begin
+      fail("the two-pass idle fit did not commit, interruptions not run");
+      return;
+    end
+    pass_length = commit_start_edge[commits] - ramp_edge[ramp[2]] - fit_length;
+    note($sformatf("idle fit: pass 1 adds %0d cycles", pass_length));
+    if (pass_length <= 0)
+      fail($sformatf("a two-pass fit ends %0d cycles after a one-pass fit", -pass_length));
+    check_fit_words(empty, "two-pass idle fit");
+    exp_count  = 32'd2;
+    exp_passes = 32'd2;
+    reg_read(A_FIT_RESIDUAL, exp_residual);
+    if (exp_residual > 32'h0000_0400)
+      fail($sformatf("fit ended after pass 1 with FIT_RESIDUAL %h above FIT_THRESH", exp_residual));
+    fit_status_expect("two-pass idle fit");
+
+    // chirp 2's fit ended in its solve by a ramp start that reuses buffer A
+    reg_write(A_CTRL, IDLE_ONE_PASS);
+    solve_start = fit_latency + pass_length + 60;
+    solve_end   = fit_length - 150;
+    if (solve_end - solve_start < 200) begin
+      fail($sformatf("no room for the solve between cycles %0d and %0d of the fit", solve_start, solve_end));
+      return;
+    end
+    ramp[3] = schedule_ramp(ramp_at[ramp[2]] + FULL_CHIRP, SPARSE_PROFILE, KIND_PLAIN, 0.0);
+    sparse_length = (solve_start + (solve_end - solve_start) * 2 / 3) / 16 * 16;
+    ramp[4] = schedule_ramp(ramp_at[ramp[3]] + sparse_length, IDLE_PROFILE, KIND_PLAIN, 0.0);
+    if (history_entries(sparse_length, ramp_at[ramp[3]], 3) >= 64)
+      fail("the sparse chirp leaves 64 entries or more");
+    wait_ramp(ramp[3]);
+    commits = commit_total;
+    wait_ramp(ramp[4]);
+    note($sformatf("ramp start %0d cycles into chirp 2's fit, in its solve", sparse_length));
+    wait_samples(1200);
+    if (commit_total != commits)
+      fail("a fit ended in its solve, or the sparse chirp's, reached the chirp port");
+    exp_aborts = 32'd1;
+    exp_skips  = 32'd1;
+    fit_status_expect("fit ended in its solve, then a chirp of fewer than 64 entries");
+    reg_expect(A_STATUS, 32'h1 << (8 + IDLE_PROFILE), "STATUS after a fit ended in its solve");
+    store_unchanged("store after a fit ended in its solve");
+
+    // chirp 4's fit, on the two-pass fit's set
+    ramp[5] = schedule_ramp(ramp_at[ramp[4]] + FULL_CHIRP, IDLE_PROFILE, KIND_PLAIN, 0.0);
+    wait_ramp(ramp[5]);
+    commits = commit_total;
+    wait_samples(fit_latency + 100);
+    read_snapshot(0, snapshot);
+    compare_sets(snapshot, idle_set, "SNAP of the chirp after an aborted fit");
+
+    // rst_ring_n alone in the pass leaves the fit and the link running
+    rst_ring_n = 1'b0;
+    ring_open  = 1'b0;
+    #250.0;
+    rst_ring_n = 1'b1;
+    wait (ring_high >= 3);
+    reg_expect(A_CTRL, IDLE_ONE_PASS, "CTRL after rst_ring_n alone");
+    reg_expect(A_REF_SLOPE, IDLE_SLOPE, "REF_SLOPE after rst_ring_n alone");
+    reg_read(A_STATUS, value);
+    if (!value[0])
+      fail("STATUS shows no fit busy after rst_ring_n in its pass");
+    wait_commit(commits, ramp_edge[ramp[5]] + fit_length + 3000, got);
+    if (!got)
+      fail("no fit committed after one ended in its solve");
+    else
+      check_fit_words(snapshot, "fit after one ended in its solve");
+    exp_count    = 32'd3;
+    exp_residual = 32'h0;
+    exp_passes   = 32'd1;
+    fit_status_expect("fit after one ended in its solve");
+
+    // chirp 5's fit ended by a clear of CORR_EN in its pass
+    ramp[6] = schedule_ramp(ramp_at[ramp[5]] + FULL_CHIRP, IDLE_PROFILE, KIND_PLAIN, 0.0);
+    wait_ramp(ramp[6]);
+    commits = commit_total;
+    wait_samples(fit_latency + pass_length / 2);
+    reg_read(A_STATUS, value);
+    if (!value[0])
+      fail("STATUS shows no fit busy in the middle of a pass");
+    reg_write(A_CTRL, 32'h0);
+    reg_read(A_STATUS, value);
+    if (value[0])
+      fail("STATUS shows the fit busy after CORR_EN was cleared");
+    reg_write(A_CTRL, IDLE_ONE_PASS);
+    wait_edge(ramp_edge[ramp[6]] + fit_length + 600);
+    if (commit_total != commits)
+      fail("a fit aborted by a clear of CORR_EN reached the chirp port");
+    exp_aborts = 32'd2;
+    fit_status_expect("fit aborted by a clear of CORR_EN");
+    store_unchanged("store after a clear of CORR_EN");
+
+    // chirp 6, recorded across the clear, and its fit
+    ramp[7] = schedule_ramp(ramp_at[ramp[6]] + FULL_CHIRP, IDLE_PROFILE, KIND_PLAIN, 0.0);
+    wait_ramp(ramp[7]);
+    commits = commit_total;
+    wait_samples(fit_latency + 100);
+    reg_expect(A_HIST_COUNT_A, 32'd1024, "HIST_COUNT_A of a chirp recorded across a clear of CORR_EN");
+    reg_expect(A_HIST_SUM_A, 32'(sum), "HIST_SUM_A of a chirp recorded across a clear of CORR_EN");
+    read_snapshot(0, snapshot);
+    compare_sets(snapshot, idle_set, "SNAP of the chirp after a clear of CORR_EN");
+    wait_commit(commits, ramp_edge[ramp[7]] + fit_length + 3000, got);
+    if (!got)
+      fail("no fit committed after a clear of CORR_EN");
+    else
+      check_fit_words(snapshot, "fit after a clear of CORR_EN");
+    exp_count = 32'd4;
+    fit_status_expect("fit after a clear of CORR_EN");
+
+    // rst_smp_n in the write-out, the solve and the pass of later fits
+    ramp[8] = schedule_ramp(ramp_at[ramp[7]] + FULL_CHIRP, IDLE_PROFILE, KIND_PLAIN, 0.0);
+    fit_reset(ramp[8], fit_length - 10, "write-out");
+    credits_start();
+    idle_setup(IDLE_ONE_PASS);
+    ramp[0] = schedule_ramp(sample_at_phase(40, 4), IDLE_PROFILE, KIND_PLAIN, 0.0);
+    ramp[1] = schedule_ramp(ramp_at[ramp[0]] + FULL_CHIRP, IDLE_PROFILE, KIND_PLAIN, 0.0);
+    fit_reset(ramp[1], solve_start + (solve_end - solve_start) / 3, "solve");
+    credits_start();
+    idle_setup(IDLE_ONE_PASS);
+    ramp[0] = schedule_ramp(sample_at_phase(40, 4), IDLE_PROFILE, KIND_PLAIN, 0.0);
+    ramp[1] = schedule_ramp(ramp_at[ramp[0]] + FULL_CHIRP, IDLE_PROFILE, KIND_PLAIN, 0.0);
+    fit_reset(ramp[1], fit_latency + pass_length / 2, "pass");
+
+    // rst_smp_n before the last byte of a table write
+    reg_read(A_TABLE + 16'd300, old_word);
+    fresh       = ~old_word;
+    prior       = resp_total;
+    req_started = 1'b0;
+    fork
+      ring_send(1'b1, A_TABLE + 16'd300, fresh, 1'b0);
+      begin
+        wait (req_started);
+        wait_edge(req_first_edge + 24);
+        #3.0;
+        smp_reset_pulse(250.0);
+        credits_start();
+      end
+    join
+    ring_wait(prior, 400, got, status, value);
+    if (!got || status != ST_RESET)
+      fail($sformatf("table write cut by rst_smp_n before its last byte answered %h", got ? status : 8'hFF));
+    reg_read(A_TABLE + 16'd300, value);
+    if (value != old_word && value != fresh)
+      fail($sformatf("TABLE word %h after a write cut by rst_smp_n, old %h, written %h", value, old_word, fresh));
+
+    // the model's case straight after, with no further reset
+    case_run("chirp_lengths", 1'b0, 1'b0);
+    if (max_gap != 16)
+      fail($sformatf("case chirp_lengths: largest output interval %0d cycles, not 16", max_gap));
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -2397,6 +2967,7 @@ module bolsena_dcr_tb;
       "short_chirps":  watchdog_ns = 1.4e7;
       "resets":        watchdog_ns = 1.0e7;
       "long_chirp":    watchdog_ns = 6.0e6;
+      "interruptions": watchdog_ns = 8.0e6;
       default:         watchdog_ns = 4.0e6;
     endcase
     note($sformatf("test %s, seed %0d, clk_smp %0.3f ns, clk_ring phase %0.3f ns", test_name, seed, period_ns,
@@ -2411,6 +2982,7 @@ module bolsena_dcr_tb;
       "credit_stall":  test_credit_stall();
       "registers":     test_registers();
       "long_chirp":    test_case("long_chirp", 1'b0);
+      "interruptions": test_interruptions();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
