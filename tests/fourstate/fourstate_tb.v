@@ -57,14 +57,19 @@ module fourstate_tb;
     .ring_out_frame   (ring_out_frame)
   );
 
-  // Every output is checked from the first clk_smp edge after both resets have released
+  // Every output is checked from 100 ns into the reset, which acts
+  // asynchronously, through 400 cycles after its release
   initial begin
     unknown = 0;
-    #250;
-    rst_smp_n = 1'b1;
-    rst_ring_n = 1'b1;
-    repeat (4) @(posedge clk_ring);
-    for (cycle = 0; cycle < 400; cycle = cycle + 1) begin
+    #100;
+    fork
+      begin
+        #150;
+        rst_smp_n = 1'b1;
+        rst_ring_n = 1'b1;
+      end
+    join_none
+    for (cycle = 0; cycle < 420; cycle = cycle + 1) begin
       @(negedge clk_smp);
       if (^{chirp_strobe, fft_valid, ring_out_frame} === 1'bx) begin
         $display("FOURSTATE unknown control output at cycle %0d: strobe %b valid %b frame %b",
@@ -76,7 +81,7 @@ module fourstate_tb;
         unknown = unknown + 1;
       end
     end
-    if (unknown == 0) $display("FOURSTATE PASS 400 cycles");
+    if (unknown == 0) $display("FOURSTATE PASS 420 cycles from 100 ns into reset");
     else $display("FOURSTATE FAIL %0d unknown samples", unknown);
     $finish;
   end
