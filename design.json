@@ -74,7 +74,7 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=short_chirps",
-      "+test=chirp_lengths",
+      "+test=interruptions",
       "+test=credit_stall",
       "+test=registers",
       "+test=long_chirp"

@@ -37,7 +37,7 @@ The first review covered operation, limits, mode changes and budgets.
      - Serious
      - The loader copies the set into a snapshot tied to the history buffer,
        and the fit writes snapshot plus correction (spec 9.2, 10.4).
-     - Bench run ``test=loop``: eight chirps on one profile with a cubic
+     - Bench run ``test=closed_loop``: eight chirps on one profile with a cubic
        error, then mixed profiles.
    * - 2
      - u_coef_ram holds random bits at power-up, and the first ramp start
@@ -71,7 +71,7 @@ The first review covered operation, limits, mode changes and budgets.
      - A free-running 16-cycle frame. Ramp start restarts only the NCO and
        the per-chirp counters, and the frame phase is kept with the history
        (spec 2.1, 2.2).
-     - Bench run ``test=chirp_lengths`` (output interval 16).
+     - Bench run ``test=interruptions``, which ends with the chirp-lengths case (output interval 16).
    * - 6
      - Gating the CORDIC between fits drops the end of each chirp's history.
      - Serious
@@ -144,14 +144,14 @@ The second review covered the plan and requirements again, reading only.
      - Serious
      - One total T = P + R + correction. P is T rounded to the generator's
        16 bits and R = T - P (spec 10.4).
-     - Bench run ``test=loop`` with the generator model applying P.
+     - Bench run ``test=closed_loop`` with the generator model applying P.
    * - 14
      - With one slot per profile, a ring rewrite or a fit's write-out that
        meets a ramp start leaves the NCO a mixture of old and new words.
      - Serious
      - Two banks per profile, switched by the write of the last word. A ramp
        start aborts a write-out that holds its buffer (spec 9.1, 10.5).
-     - Bench runs ``test=short_chirps`` and ``test=ring``.
+     - Bench runs ``test=short_chirps`` and ``test=registers``.
    * - 15
      - u_coef_ram, clocked early, can change its output 1 ns after its next
        rising edge, before nominal capture registers take it. Liberty and RTL

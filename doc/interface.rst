@@ -73,7 +73,8 @@ Status      Meaning
 0x00        Done
 0x01        Address not mapped, or a write to a read-only register. Nothing changed.
 0x02        Refused because the resource is in use by the datapath. Nothing changed.
-0x03        clk_smp logic was in reset, or entered it before the access was done.
+0x03        clk_smp logic was in reset when the request's last byte was taken,
+            or entered it before the access was done.
             A write may be lost. A write answered 0x00 was done exactly once.
 ==========  =========================================================================
 

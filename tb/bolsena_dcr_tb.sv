@@ -2582,17 +2582,17 @@ module bolsena_dcr_tb;
   localparam logic [31:0] IDLE_TWO_PASS  = 32'h0000_0012;
   localparam longint      FULL_CHIRP     = 16384;
 
-  longint      idle_corr [6];
+  longint      idle_correction [6];
   logic [31:0] idle_set [14];
-  longint      fit_latency   = 0;
-  longint      fit_length    = 0;
-  longint      pass_length   = 0;
-  logic [31:0] exp_count     = 32'h0;
-  logic [31:0] exp_aborts    = 32'h0;
-  logic [31:0] exp_skips     = 32'h0;
-  logic [31:0] exp_deviation = 32'h0;
-  logic [31:0] exp_residual  = 32'h0;
-  logic [31:0] exp_passes    = 32'h0;
+  longint      fit_latency        = 0;
+  longint      fit_length         = 0;
+  longint      pass_length        = 0;
+  logic [31:0] expected_count     = 32'h0;
+  logic [31:0] expected_aborts    = 32'h0;
+  logic [31:0] expected_skips     = 32'h0;
+  logic [31:0] expected_deviation = 32'h0;
+  logic [31:0] expected_residual  = 32'h0;
+  logic [31:0] expected_passes    = 32'h0;
 
   function automatic longint sat32(input longint value);
     if (value > 64'sh7FFF_FFFF)
@@ -2627,12 +2627,12 @@ module bolsena_dcr_tb;
   endtask
 
   task automatic fit_status_expect(input string what);
-    reg_expect(A_FIT_COUNT, exp_count, what);
-    reg_expect(A_FIT_ABORTS, exp_aborts, what);
-    reg_expect(A_FIT_SKIPS, exp_skips, what);
-    reg_expect(A_FIT_DEVIATION, exp_deviation, what);
-    reg_expect(A_FIT_RESIDUAL, exp_residual, what);
-    reg_expect(A_FIT_PASSES_RUN, exp_passes, what);
+    reg_expect(A_FIT_COUNT, expected_count, what);
+    reg_expect(A_FIT_ABORTS, expected_aborts, what);
+    reg_expect(A_FIT_SKIPS, expected_skips, what);
+    reg_expect(A_FIT_DEVIATION, expected_deviation, what);
+    reg_expect(A_FIT_RESIDUAL, expected_residual, what);
+    reg_expect(A_FIT_PASSES_RUN, expected_passes, what);
   endtask
 
   // Polls STATUS from the ramp start that closes the buffer. The estimate is
@@ -2667,7 +2667,7 @@ module bolsena_dcr_tb;
     longint      coarse;
     int          last;
     for (int j = 0; j < 6; j++) begin
-      total  = sat32(longint'(signed'(snapshot[j])) + longint'(signed'(snapshot[8 + j])) + idle_corr[j]);
+      total  = sat32(longint'(signed'(snapshot[j])) + longint'(signed'(snapshot[8 + j])) + idle_correction[j]);
       coarse = sat32(((total + 32768) >>> 16) << 16);
       expected[j]     = 32'(coarse);
       expected[8 + j] = 32'(total - coarse);
@@ -2724,12 +2724,12 @@ module bolsena_dcr_tb;
     reg_expect(A_CTRL, 32'h0000_0030, {"CTRL after rst_smp_n in a fit's ", what});
     reg_expect(A_STATUS, 32'h0, {"STATUS after rst_smp_n in a fit's ", what});
     reg_expect(A_REF_SLOPE, 32'h0, {"REF_SLOPE after rst_smp_n in a fit's ", what});
-    exp_count     = 32'h0;
-    exp_aborts    = 32'h0;
-    exp_skips     = 32'h0;
-    exp_deviation = 32'h0;
-    exp_residual  = 32'h0;
-    exp_passes    = 32'h0;
+    expected_count     = 32'h0;
+    expected_aborts    = 32'h0;
+    expected_skips     = 32'h0;
+    expected_deviation = 32'h0;
+    expected_residual  = 32'h0;
+    expected_passes    = 32'h0;
     fit_status_expect({"fit status after rst_smp_n in a fit's ", what});
   endtask
 
@@ -2783,17 +2783,17 @@ module bolsena_dcr_tb;
     for (int j = 0; j < 6; j++) begin
       reg_read(A_COEF + 16'(16 * IDLE_PROFILE + j), value);
       reg_read(A_COEF + 16'(16 * IDLE_PROFILE + 8 + j), fresh);
-      idle_corr[j] = longint'(signed'(value)) + longint'(signed'(fresh));
+      idle_correction[j] = longint'(signed'(value)) + longint'(signed'(fresh));
       if (value[15:0] != 16'h0 || longint'(signed'(fresh)) < -32768 || longint'(signed'(fresh)) > 32767)
         fail($sformatf("first idle fit: P%0d %h and R%0d %h are not a 16-bit rounding", j, value, j, fresh));
     end
     note($sformatf("idle fit: busy %0d cycles after the ramp start, first chirp write after %0d", fit_latency,
                    fit_length));
     check_fit_words(empty, "first idle fit");
-    exp_count     = 32'd1;
-    exp_deviation = 32'(deviation);
-    exp_residual  = 32'h0;
-    exp_passes    = 32'd1;
+    expected_count     = 32'd1;
+    expected_deviation = 32'(deviation);
+    expected_residual  = 32'h0;
+    expected_passes    = 32'd1;
     fit_status_expect("first idle fit, one pass");
     reg_expect(A_STATUS, (32'h1 << (8 + IDLE_PROFILE)) | 32'h2, "STATUS after the first idle fit");
     read_snapshot(0, snapshot);
@@ -2814,11 +2814,11 @@ module bolsena_dcr_tb;
     if (pass_length <= 0)
       fail($sformatf("a two-pass fit ends %0d cycles after a one-pass fit", -pass_length));
     check_fit_words(empty, "two-pass idle fit");
-    exp_count  = 32'd2;
-    exp_passes = 32'd2;
-    reg_read(A_FIT_RESIDUAL, exp_residual);
-    if (exp_residual > 32'h0000_0400)
-      fail($sformatf("fit ended after pass 1 with FIT_RESIDUAL %h above FIT_THRESH", exp_residual));
+    expected_count  = 32'd2;
+    expected_passes = 32'd2;
+    reg_read(A_FIT_RESIDUAL, expected_residual);
+    if (expected_residual > 32'h0000_0400)
+      fail($sformatf("fit ended after pass 1 with FIT_RESIDUAL %h above FIT_THRESH", expected_residual));
     fit_status_expect("two-pass idle fit");
 
     // chirp 2's fit ended in its solve by a ramp start that reuses buffer A
@@ -2841,8 +2841,8 @@ module bolsena_dcr_tb;
     wait_samples(1200);
     if (commit_total != commits)
       fail("a fit ended in its solve, or the sparse chirp's, reached the chirp port");
-    exp_aborts = 32'd1;
-    exp_skips  = 32'd1;
+    expected_aborts = 32'd1;
+    expected_skips  = 32'd1;
     fit_status_expect("fit ended in its solve, then a chirp of fewer than 64 entries");
     reg_expect(A_STATUS, 32'h1 << (8 + IDLE_PROFILE), "STATUS after a fit ended in its solve");
     store_unchanged("store after a fit ended in its solve");
@@ -2871,10 +2871,33 @@ module bolsena_dcr_tb;
       fail("no fit committed after one ended in its solve");
     else
       check_fit_words(snapshot, "fit after one ended in its solve");
-    exp_count    = 32'd3;
-    exp_residual = 32'h0;
-    exp_passes   = 32'd1;
+    expected_count    = 32'd3;
+    expected_residual = 32'h0;
+    expected_passes   = 32'd1;
     fit_status_expect("fit after one ended in its solve");
+
+    // a set at the 32-bit limits, on which chirp 6's fit saturates
+    reg_write(A_CTRL, 32'h0);
+    for (int j = 0; j < 6; j++) begin
+      if (idle_correction[j] > 0) begin
+        idle_set[j]     = 32'h7FFF_0000;
+        idle_set[8 + j] = 32'h0000_FFFF;
+      end
+      else if (idle_correction[j] < 0) begin
+        idle_set[j]     = 32'h8000_0000;
+        idle_set[8 + j] = 32'h0;
+      end
+      else begin
+        idle_set[j]     = rnd() & 32'h7FFF_0000;
+        idle_set[8 + j] = rnd() & 32'h0000_7FFF;
+      end
+    end
+    idle_set[6] = 32'hFFFF_FFFF;
+    idle_set[7] = rnd();
+    for (int w = 0; w < 14; w++)
+      reg_write(A_COEF + 16'(16 * IDLE_PROFILE + w), idle_set[w]);
+    reg_write(A_CTRL, IDLE_ONE_PASS);
+    fit_status_expect("clear of CORR_EN with no fit running");
 
     // chirp 5's fit ended by a clear of CORR_EN in its pass
     ramp[6] = schedule_ramp(ramp_at[ramp[5]] + FULL_CHIRP, IDLE_PROFILE, KIND_PLAIN, 0.0);
@@ -2892,7 +2915,7 @@ module bolsena_dcr_tb;
     wait_edge(ramp_edge[ramp[6]] + fit_length + 600);
     if (commit_total != commits)
       fail("a fit aborted by a clear of CORR_EN reached the chirp port");
-    exp_aborts = 32'd2;
+    expected_aborts = 32'd2;
     fit_status_expect("fit aborted by a clear of CORR_EN");
     store_unchanged("store after a clear of CORR_EN");
 
@@ -2910,7 +2933,7 @@ module bolsena_dcr_tb;
       fail("no fit committed after a clear of CORR_EN");
     else
       check_fit_words(snapshot, "fit after a clear of CORR_EN");
-    exp_count = 32'd4;
+    expected_count = 32'd4;
     fit_status_expect("fit after a clear of CORR_EN");
 
     // rst_smp_n in the write-out, the solve and the pass of later fits
