@@ -65,3 +65,13 @@ reach.
      - -
      - 92,202
      - 868,043
+   * - r004
+     - ae50a1f
+     - placement (CI flow)
+     - -4.122
+     - -1,136.9
+     - +0.081
+     - -
+     - -
+     - 102,953
+     - 1,004,050
