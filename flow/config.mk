@@ -35,10 +35,11 @@ export SYNTH_HIERARCHICAL = 1
 
 # ABC's delay script with Booth multipliers. On the datapath units the
 # area script gave 1.6 to 2.7 times the cells and the Kogge-Stone adder
-# map about 20% more, for slack that a 12.0 ns period does not need
-# (run r001). The NCO's one-cycle accumulators carry hand-written prefix
-# adders of their own.
-export SYNTH_OPERATIONS_ARGS = -booth
+# map about 20% more (run r001). Without any carry map, Yosys builds
+# ripple carries that ABC keeps, and they missed the slow corner by up to
+# 4 ns (run r004). Han-Carlson carries cost about 4% more cells on the
+# CIC and take its worst path from +0.2 to +2.7 ns at ss (run r005).
+export SYNTH_OPERATIONS_ARGS = -booth -extra-map $(shell yosys-config --datdir)/choices/han-carlson.v
 export ADDER_MAP_FILE     =
 export ABC_AREA           = 0
 export ABC_CLOCK_PERIOD_IN_PS = 12000

@@ -64,8 +64,28 @@ foreach path_end [find_timing_paths -corner ss -path_delay max -group_path_count
     puts [format "%8.3f  %-60s %s" [get_property $path_end slack] \
               [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }
+
+# Failing endpoints by unit, for re-pipelining
+set units {}
+foreach path_end [find_timing_paths -corner ss -path_delay max -slack_max 0.0 \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    set unit  [lindex [split [get_full_name [get_property $path_end endpoint]] /] 0]
+    set slack [get_property $path_end slack]
+    if {![dict exists $units $unit]} {
+        dict set units $unit [list 0 $slack]
+    }
+    lassign [dict get $units $unit] count worst
+    dict set units $unit [list [incr count] [expr {min($worst, $slack)}]]
+}
+puts "\nFailing setup endpoints by unit, ss"
+puts [format "%-24s %8s %10s" unit endpoints "worst ns"]
+foreach unit [lsort [dict keys $units]] {
+    lassign [dict get $units $unit] count worst
+    puts [format "%-24s %8d %10.3f" $unit $count $worst]
+}
+
 puts "\nWorst setup paths in full, ss"
-report_checks -corner ss -path_delay max -group_path_count 5 -endpoint_path_count 1 \
-    -fields {fanout capacitance slew} -format full_clock_expanded
+report_checks -corner ss -path_delay max -group_path_count 3 -endpoint_path_count 1 -slack_max 0.0 \
+    -sort_by_slack -fields {fanout capacitance slew} -format full_clock_expanded
 puts "\nWorst hold paths, ff"
 report_checks -corner ff -path_delay min -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded

@@ -23,7 +23,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         continue
     }
     set cell_area [expr {$cell_area + $area}]
-    if {[string match sky130_fd_sc_hd__buf_* $name]} {
+    # ABC buffers with clkbuf_1 too; before the clock tree every clkbuf is its own
+    if {[string match sky130_fd_sc_hd__buf_* $name] || [string match sky130_fd_sc_hd__clkbuf_* $name]} {
         dict incr counts buffers
     } elseif {[string match sky130_fd_sc_hd__conb_* $name]} {
         dict incr counts ties

@@ -51,9 +51,10 @@ source $platform_dir/make_tracks.tcl
 # Scan flops
 # ==================================================================
 
-# Every flop takes the scan twin of its own drive (dfrtp_1 to
-# sdfrtp_1, edfxtp_1 to sedfxtp_1), before the power grid exists. scan_replace takes the
-# larger twins with Q_N. Chains are stitched after global placement.
+# Every flop takes the scan twin of its own drive (dfrtp_1 to sdfrtp_1,
+# edfxtp_1 to sedfxtp_1) before the power grid exists. scan_replace
+# would take the larger twins with Q_N. Chains are stitched after
+# global placement.
 set block    [ord::get_db_block]
 set scan_en  [[$block findBTerm scan_en] getNet]
 set swapped  0
