@@ -176,3 +176,29 @@ The second review covered the plan and requirements again, reading only.
      - Frames of three beats with a header, sent whole or dropped whole and
        counted, never queued (spec 7).
      - Bench run ``test=credit_stall``.
+
+4. Changes after the plan
+=========================
+
+Work after the specification changed the plan's structure in the places
+below. Each change was reviewed against the same cases as the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - The plan closes each NCO accumulator on one fast 91-bit adder. After
+       placement the five loops missed 12.0 ns at ss by up to 4.1 ns, and a
+       prefix adder at unit level still missed by 2.1 ns.
+     - Serious
+     - Carry-save difference registers with a 4:2 compression per step and
+       a resolve stage for the phase only, outside the loops. The
+       difference registers run one sample ahead, so every LO still meets
+       its sample (spec 3).
+     - Every bench run, bit-exact against the model, and run r005.

@@ -123,9 +123,16 @@ cycle over 2^17 samples. The per-term truncation of the conversion in
 section 10.3 adds up to 1e-3 cycle at the end of a 2^17-sample chirp (s = 3)
 and much less for shorter chirps.
 
-Each accumulator completes in one cycle, because pipelining it would change
-the polynomial. The table address is taken from the phase register, not from
-the adder output.
+Each accumulator completes every step in one cycle, because pipelining it
+would change the polynomial. To keep carry chains out of the loops, each
+difference register Dk (k = 0 to 4) is held as a sum word and a carry word
+whose sum modulo 2^91 is Dk. Every sample adds D(k+1) through a 4:2
+compressor (D4 + D5 through a 3:2 compressor), so a loop is two full-adder
+levels and the load multiplexer. The difference registers run one sample
+ahead of theta. A resolve stage registers the carry out of bits 58:0 of D0's
+two words and the sum of their upper 32 bits, and the phase register adds
+both to theta. The table address is taken from the phase register, not from
+an adder output.
 
 4. Sine table and mixers
 ========================

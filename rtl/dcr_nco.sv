@@ -18,11 +18,11 @@ module dcr_nco (
   output logic [8:0]   tab_addr
 );
 
-  // sync is high eight cycles before chirp sample 0 reaches smp. Loading
-  // the accumulators, the phase register, the table read and the quadrant
-  // restore take five, so the restart waits three more cycles and each LO
-  // meets its sample at the mixers.
-  localparam int SYNC_DELAY = 3;
+  // sync is high eight cycles before chirp sample 0 reaches smp. Loading the
+  // difference registers, the resolve stage, the phase register, the table
+  // read and the quadrant restore take six, so the restart waits two more
+  // cycles and each LO meets its sample at the mixers.
+  localparam int SYNC_DELAY = 2;
 
   // ==========================================================================
   // Coefficient shadow
@@ -57,117 +57,161 @@ module dcr_nco (
   // Restart and run
   // ==========================================================================
 
-  logic [SYNC_DELAY-1:0] sync_pipe;
-  logic                  restart;
-  logic                  run;
+  logic [SYNC_DELAY:0] sync_pipe;
+  logic                restart_diff;
+  logic                restart_theta;
+  logic                run;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sync_pipe <= '0;
       run       <= 1'b0;
     end else begin
-      sync_pipe <= {sync_pipe[SYNC_DELAY-2:0], sync};
+      sync_pipe <= {sync_pipe[SYNC_DELAY-1:0], sync};
       run       <= nco_run;
     end
   end
 
-  assign restart = sync_pipe[SYNC_DELAY-1];
+  // theta meets D0 after the resolve stage, so it restarts a cycle later
+  assign restart_diff  = sync_pipe[SYNC_DELAY-1];
+  assign restart_theta = sync_pipe[SYNC_DELAY];
+
+  // ==========================================================================
+  // Carry-save compression
+  // ==========================================================================
+
+  function automatic logic [90:0] csa_sum(input logic [90:0] a, input logic [90:0] b, input logic [90:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  // The carry out of bit 90 is dropped, which is the wrap modulo 2^91
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [90:0] csa_carry(input logic [90:0] a, input logic [90:0] b, input logic [90:0] c);
+    logic [90:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    return {majority[89:0], 1'b0};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // ==========================================================================
+  // Difference registers
+  // ==========================================================================
+
+  // Dk is held as diff_sum[k] + diff_carry[k] modulo 2^91, so the loop has
+  // no carry chain. D5 only changes at a restart and is kept at its 32
+  // significant bits.
+  logic [90:0] diff_sum      [5];
+  logic [90:0] diff_carry    [5];
+  logic [90:0] start         [5];
+  logic [90:0] partial_sum   [4];
+  logic [90:0] partial_carry [4];
+  logic [90:0] next_sum      [5];
+  logic [90:0] next_carry    [5];
+  logic [31:0] diff5;
+  logic [90:0] diff5_wide;
 
   // Start values, weighted 2^-(16+15k) of a cycle. R1 shifted by 60 keeps
   // only its lower 31 bits in 91.
-  logic [90:0] start0;
-  logic [90:0] start1;
-  logic [90:0] start2;
-  logic [90:0] start3;
-  logic [90:0] start4;
-
-  assign start0 = {shadow0, 75'd0};
-  assign start1 = {shadow1, 60'd0};
-  assign start2 = {{14{shadow2[31]}}, shadow2, 45'd0};
-  assign start3 = {{29{shadow3[31]}}, shadow3, 30'd0};
-  assign start4 = {{44{shadow4[31]}}, shadow4, 15'd0};
-
-  // ==========================================================================
-  // Prefix adder
-  // ==========================================================================
-
-  // Brent-Kung carries: 13 prefix levels for 91 bits, with low fan-out.
-  // Written out because a plain synthesis run turns '+' into a ripple
-  // carry, which cannot close the accumulator loops in one cycle.
-  function automatic logic [90:0] fast_add(input logic [90:0] a, input logic [90:0] b);
-    logic [90:0] carry_generate;
-    logic [90:0] carry_propagate;
-    carry_generate  = a & b;
-    carry_propagate = a ^ b;
-    for (int level = 0; level < 7; level++) begin
-      for (int i = (2 << level) - 1; i < 91; i += (2 << level)) begin
-        carry_generate[i]  = carry_generate[i] | (carry_propagate[i] & carry_generate[i - (1 << level)]);
-        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - (1 << level)];
-      end
-    end
-    for (int level = 5; level >= 0; level--) begin
-      for (int i = (3 << level) - 1; i < 91; i += (2 << level)) begin
-        carry_generate[i]  = carry_generate[i] | (carry_propagate[i] & carry_generate[i - (1 << level)]);
-        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - (1 << level)];
-      end
-    end
-    return a ^ b ^ {carry_generate[89:0], 1'b0};
-  endfunction
-
-  // ==========================================================================
-  // Accumulators
-  // ==========================================================================
-
-  // Each register closes on one adder. D5 only changes at a restart, so it
-  // is kept at its 32 significant bits.
-  logic [31:0] theta;
-  logic [90:0] diff0;
-  logic [90:0] diff1;
-  logic [90:0] diff2;
-  logic [90:0] diff3;
-  logic [90:0] diff4;
-  logic [31:0] diff5;
-  logic [90:0] diff5_wide;
-  logic        active;
+  assign start[0] = {shadow0, 75'd0};
+  assign start[1] = {shadow1, 60'd0};
+  assign start[2] = {{14{shadow2[31]}}, shadow2, 45'd0};
+  assign start[3] = {{29{shadow3[31]}}, shadow3, 30'd0};
+  assign start[4] = {{44{shadow4[31]}}, shadow4, 15'd0};
 
   assign diff5_wide = {{59{diff5[31]}}, diff5};
+
+  // Dk + D(k+1) in a 4:2 compressor
+  for (genvar k = 0; k < 4; k++) begin : g_compress
+    assign partial_sum[k]   = csa_sum(diff_sum[k], diff_carry[k], diff_sum[k+1]);
+    assign partial_carry[k] = csa_carry(diff_sum[k], diff_carry[k], diff_sum[k+1]);
+    assign next_sum[k]      = csa_sum(partial_sum[k], partial_carry[k], diff_carry[k+1]);
+    assign next_carry[k]    = csa_carry(partial_sum[k], partial_carry[k], diff_carry[k+1]);
+  end
+
+  // D4 + D5 in a 3:2
+  assign next_sum[4]   = csa_sum(diff_sum[4], diff_carry[4], diff5_wide);
+  assign next_carry[4] = csa_carry(diff_sum[4], diff_carry[4], diff5_wide);
+
+  // These registers run a sample ahead of theta but see run at theta's
+  // time, so a restart wins over the run clear, and the step taken after
+  // run falls is dropped in the resolve stage. The shadow they load from is
+  // written well before sync.
+  for (genvar k = 0; k < 5; k++) begin : g_diff
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        diff_sum[k]   <= '0;
+        diff_carry[k] <= '0;
+      end else if (restart_diff) begin
+        diff_sum[k]   <= start[k];
+        diff_carry[k] <= '0;
+      end else if (!run) begin
+        diff_sum[k]   <= '0;
+        diff_carry[k] <= '0;
+      end else begin
+        diff_sum[k]   <= next_sum[k];
+        diff_carry[k] <= next_carry[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      diff5 <= '0;
+    end else if (restart_diff) begin
+      diff5 <= shadow5;
+    end else if (!run) begin
+      diff5 <= '0;
+    end
+  end
+
+  // ==========================================================================
+  // IF phase
+  // ==========================================================================
+
+  logic [31:0] theta;
+  logic        active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       theta  <= '0;
-      diff0  <= '0;
-      diff1  <= '0;
-      diff2  <= '0;
-      diff3  <= '0;
-      diff4  <= '0;
-      diff5  <= '0;
       active <= 1'b0;
     end else if (!run) begin
       theta  <= '0;
-      diff0  <= '0;
-      diff1  <= '0;
-      diff2  <= '0;
-      diff3  <= '0;
-      diff4  <= '0;
-      diff5  <= '0;
       active <= 1'b0;
-    end else if (restart) begin
+    end else if (restart_theta) begin
       theta  <= '0;
-      diff0  <= start0;
-      diff1  <= start1;
-      diff2  <= start2;
-      diff3  <= start3;
-      diff4  <= start4;
-      diff5  <= shadow5;
       active <= 1'b1;
     end else begin
-      theta  <= 32'(fast_add(91'(theta), 91'(if_word)));
-      diff0  <= fast_add(diff0, diff1);
-      diff1  <= fast_add(diff1, diff2);
-      diff2  <= fast_add(diff2, diff3);
-      diff3  <= fast_add(diff3, diff4);
-      diff4  <= fast_add(diff4, diff5_wide);
+      theta  <= theta + if_word;
       active <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Resolve stage
+  // ==========================================================================
+
+  // Upper 32 bits of D0 and the carry into them, kept apart
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [59:0] lower_total;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0] upper_total;
+  logic        lower_carry;
+  logic [31:0] upper;
+
+  assign lower_total = {1'b0, diff_sum[0][58:0]} + {1'b0, diff_carry[0][58:0]};
+  assign upper_total = diff_sum[0][90:59] + diff_carry[0][90:59];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lower_carry <= 1'b0;
+      upper       <= '0;
+    end else if (!run) begin
+      lower_carry <= 1'b0;
+      upper       <= '0;
+    end else begin
+      lower_carry <= lower_total[59];
+      upper       <= upper_total;
     end
   end
 
@@ -182,7 +226,7 @@ module dcr_nco (
   logic [10:0] phase;
   logic        phase_zero;
 
-  assign phase_sum = 32'(fast_add(91'(theta), 91'(diff0[90:59])));
+  assign phase_sum = theta + upper + 32'(lower_carry);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
