@@ -1922,6 +1922,8 @@ module bolsena_dcr_tb;
     reg_expect(A_IF_WORD, 32'h0, "IF_WORD after frames of the wrong length");
     reg_expect(A_ID, 32'h4443_5201, "ID after frames of the wrong length");
     ring_spacing();
+    store_contention();
+    ramp_meets_first_block();
   endtask
 
   // ==========================================================================
@@ -2040,6 +2042,154 @@ module bolsena_dcr_tb;
       reg_expect(A_IF_WORD, shadow[0], "IF_WORD after a discarded overlapping write");
       reg_expect(A_ID, 32'h4443_5201, "ID between overlap trials");
     end
+  endtask
+
+  // ==========================================================================
+  // Test: ring accesses that meet the loader
+  // ==========================================================================
+
+  localparam int PORT_PROFILE = 5;
+
+  logic [31:0] port_set [14];
+
+  // Word w of set n of the port profile. No byte equals the same byte of
+  // ID, so a response that carries the previous answer's data is seen.
+  function automatic logic [31:0] port_word(input int set, input int word);
+    return 32'h1122_3344 + 32'h0808_0808 * 32'(set) + 32'h0101_0101 * 32'(word);
+  endfunction
+
+  // COEF access with a ramp start at the pins offset cycles after its first
+  // byte, so that the loader holds the port when the request arrives
+  task automatic access_meets_loader(input bit write, input int word, input logic [31:0] data,
+                                     input int offset, output logic [7:0] status,
+                                     output logic [31:0] value, output longint latency);
+    bit got;
+    req_started = 1'b0;
+    fork
+      ring_access(write, A_COEF + 16'(16 * PORT_PROFILE + word), data, got, status, value);
+      begin
+        wait (req_started);
+        wait_edge(req_first_edge + offset);
+        manual_profile = 3'(PORT_PROFILE);
+        manual_ramps   = 1;
+      end
+    join
+    latency = resp_end_edge - req_first_edge;
+    if (!got) begin
+      status = 8'hFF;
+      fail($sformatf("no response to a COEF access meeting the loader, offset %0d", offset));
+    end
+  endtask
+
+  // Each pass sends two requests per read, so one filler request between
+  // the passes gives the second the other parity of the handshake toggle.
+  task automatic store_contention();
+    logic [31:0] value;
+    logic [31:0] chirps;
+    logic [7:0]  status;
+    longint      latency;
+    longint      quiet;
+    longint      longest;
+    int          port_commits;
+    int          ramp_count;
+
+    reg_write(A_CTRL, 32'h0000_0030);
+    reg_read(A_CHIRP_COUNT, chirps);
+    for (int set = 0; set < 2; set++)
+      for (int w = 0; w < 14; w++)
+        reg_write(A_COEF + 16'(16 * PORT_PROFILE + w), port_word(set, w));
+    for (int w = 0; w < 14; w++)
+      port_set[w] = port_word(1, w);
+    reg_read(A_COEF + 16'(16 * PORT_PROFILE), value);
+    quiet = resp_end_edge - req_first_edge;
+
+    // reads that wait for the loader, after a response with other data
+    ramp_count = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      longest = 0;
+      if (pass == 1)
+        reg_read(A_FIT_THRESH, value);
+      for (int offset = 12; offset <= 30; offset += 2) begin
+        reg_expect(A_ID, 32'h4443_5201, "ID before a port read");
+        access_meets_loader(1'b0, offset % 14, 32'h0, offset, status, value, latency);
+        ramp_count++;
+        if (status != ST_DONE || value != port_set[offset % 14])
+          fail($sformatf("COEF word %0d read meeting the loader (offset %0d, pass %0d): status %h data %h, expected %h",
+                         offset % 14, offset, pass, status, value, port_set[offset % 14]));
+        if (latency > longest)
+          longest = latency;
+        wait_samples(70);
+      end
+      note($sformatf("port reads, pass %0d: longest %0d cycles from first byte to response end, idle port %0d",
+                     pass, longest, quiet));
+      if (longest < quiet + 16)
+        fail($sformatf("no port read of pass %0d waited for the loader", pass));
+    end
+
+    // a set whose word 13 meets the loader
+    port_commits = commit_count[PORT_PROFILE];
+    for (int w = 0; w < 13; w++)
+      reg_write(A_COEF + 16'(16 * PORT_PROFILE + w), port_word(2, w));
+    access_meets_loader(1'b1, 13, port_word(2, 13), 40, status, value, latency);
+    ramp_count++;
+    if (status != ST_DONE)
+      fail($sformatf("COEF word 13 write meeting the loader answered %h", status));
+    if (latency < quiet + 16)
+      fail($sformatf("COEF word 13 write took %0d cycles, it did not wait for the loader", latency));
+    wait_samples(100);
+    if (commit_count[PORT_PROFILE] != port_commits + 1)
+      fail($sformatf("a commit meeting the loader was sent %0d times", commit_count[PORT_PROFILE] - port_commits));
+    else
+      for (int w = 0; w < 8; w++)
+        if (gen_words[PORT_PROFILE][w] != port_word(2, w))
+          fail($sformatf("chirp port word %0d of a commit meeting the loader: %h, written %h", w,
+                         gen_words[PORT_PROFILE][w], port_word(2, w)));
+    for (int w = 0; w < 14; w++)
+      reg_expect(A_COEF + 16'(16 * PORT_PROFILE + w), port_word(2, w), "COEF after a commit meeting the loader");
+    reg_expect(A_CHIRP_COUNT, chirps + 32'(ramp_count), "CHIRP_COUNT after the port accesses");
+  endtask
+
+  // ==========================================================================
+  // Test: ramp starts that meet the previous chirp's first block
+  // ==========================================================================
+
+  // A chirp on profile 0, then one on profile 7 (HIST_SHIFT 2) whose ramp
+  // start is swept over the cycles in which the first chirp's first block
+  // reaches the history. The second chirp must keep its own shift.
+  task automatic ramp_meets_first_block();
+    logic [31:0] value;
+    longint      theta;
+    longint      sum;
+    int          first;
+    int          second;
+    int          third;
+    int          entries;
+    bit          buffer;
+
+    reg_write(A_REF_SLOPE, 32'h0000_4000);
+    reg_write(A_PROFILE_CFG + 16'd0, 32'h0);
+    reg_write(A_PROFILE_CFG + 16'd7, 32'h2);
+    reg_write(A_CTRL, 32'h0000_0032);
+    reg_read(A_STATUS, value);
+    buffer = !value[1];
+    theta  = idle_theta16();
+    for (int gap = 96; gap <= 114; gap++) begin
+      first  = schedule_ramp(stream + 40, 0, KIND_PLAIN, 0.0);
+      second = schedule_ramp(ramp_at[first] + gap, 7, KIND_PLAIN, 0.0);
+      third  = schedule_ramp(ramp_at[second] + 208, 0, KIND_PLAIN, 0.0);
+      wait_ramp(third);
+      wait_samples(160);
+      entries = history_entries(208, ramp_at[second], 2);
+      sum     = 0;
+      for (int k = 0; k < entries; k++)
+        sum += sat18(theta - ((longint'(4 * k) * 16384) >>> 8));
+      reg_expect(buffer ? A_HIST_COUNT_A : A_HIST_COUNT_B, 32'(entries),
+                 $sformatf("HIST_COUNT of a chirp whose ramp start came %0d cycles after the previous", gap));
+      reg_expect(buffer ? A_HIST_SUM_A : A_HIST_SUM_B, 32'(sum),
+                 $sformatf("HIST_SUM of a chirp whose ramp start came %0d cycles after the previous", gap));
+      buffer = !buffer;
+    end
+    reg_write(A_CTRL, 32'h0000_0030);
   endtask
 
   // ==========================================================================
@@ -2417,6 +2567,16 @@ module bolsena_dcr_tb;
   localparam logic [31:0] sweep_mask [5] = '{32'h0000_1FFF, 32'h0000_7FFF, 32'h0007_FFFF, 32'h007F_FFFF,
                                              32'h07FF_FFFF};
 
+  // R0 to R5 of two sets that put the phase word of chirp samples 171 and
+  // 179 exactly on a table entry boundary, with D0 zero below bit 80 and the
+  // low 21 bits of theta clear. An NCO that loses any weight in its
+  // differences addresses the entry below in that sample.
+  localparam logic [31:0] BOUNDARY_IF_WORD = 32'h1000_0000;
+  localparam logic [31:0] boundary_set [2][6] = '{
+    '{32'h6A23_BA97, 32'hD553_328B, 32'h0F8E_82B5, 32'hE767_E550, 32'h17C0_0685, 32'h21A0_8000},
+    '{32'hE097_20D8, 32'h0648_D093, 32'h327F_CA39, 32'h39F6_D099, 32'hF391_982F, 32'h8EBD_8000}
+  };
+
   // The short chirp starts a fixed number of blocks after the long one, so
   // that every long chirp leaves the same number of history entries.
   task automatic sweep_pair(input int long_index, input longint gap, input real amplitude,
@@ -2566,6 +2726,22 @@ module bolsena_dcr_tb;
     if (aborted_runs == 0 || committed_runs == 0)
       fail($sformatf("write-out sweep saw %0d aborted and %0d committed fits, not both", aborted_runs,
                      committed_runs));
+
+    // residual sets whose phase word meets a table boundary exactly
+    reg_write(A_CTRL, 32'h0000_0001);
+    reg_write(A_IF_WORD, BOUNDARY_IF_WORD);
+    synth_if_word = BOUNDARY_IF_WORD;
+    for (int n = 0; n < 2; n++) begin
+      for (int w = 0; w < 14; w++)
+        reg_write(A_COEF + 16'(16 * SWEEP_PROFILE + w), (w < 8) ? 32'h0 : boundary_set[n][w - 8]);
+      for (int k = 0; k < 6; k++)
+        active[k] = boundary_set[n][k];
+      long_ramp = schedule_ramp(sample_at_phase(600, 7), SWEEP_PROFILE, KIND_LONG, 0.0);
+      capture_matches(long_ramp, active, match_old, missing);
+      if (!match_old)
+        fail($sformatf("boundary set %0d: channel 0 differs from the reference path (%0d frames missing)", n,
+                       missing));
+    end
   endtask
 
   // ==========================================================================
