@@ -146,7 +146,15 @@ foreach net [$block getNets] {
 # Global placement
 # ==================================================================
 
-global_placement -timing_driven -density $place_density
+# The timing-driven placer rebuffers every net in each of its passes and
+# had not finished its first pass after 28 minutes at this size, against
+# 75 s for the whole wirelength-driven run. Timing is repaired after
+# placement instead (run r005). GPL_TIMING_DRIVEN=1 brings it back.
+if {[info exists ::env(GPL_TIMING_DRIVEN)] && $::env(GPL_TIMING_DRIVEN)} {
+    global_placement -timing_driven -density $place_density
+} else {
+    global_placement -density $place_density
+}
 
 # Cells added by repair join the supply nets
 global_connect

@@ -31,3 +31,10 @@ set_input_delay  {*}$scan_mean -max 20.0 -add_delay $scan_inputs
 set_input_delay  {*}$scan_mean -min 0.0  -add_delay $scan_inputs
 set_output_delay {*}$scan_mean -max 20.0 -add_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_mean -min 0.0  -add_delay [get_ports {scan_out[*]}]
+
+# scan_mode and scan_en hold one value in each mode (0 in func, 1 in
+# shift) and change only between modes, so no timed path starts at them.
+# Left free and timed, they made every reset and scan enable pin of the
+# design a failing endpoint for repair (run r005). The sign-off modes
+# hold them by case analysis instead.
+set_false_path -from [get_ports {scan_mode scan_en}]
