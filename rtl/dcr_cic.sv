@@ -21,6 +21,24 @@ module dcr_cic (
   // three cycles after that, so the combs start at phase 4.
   localparam logic [3:0] COMB_PHASE = 4'd4;
 
+  // Adders are carry-select over 7-bit blocks. The first ABC pass of
+  // synthesis turns prefix adders into ripple carries, and only blocks this
+  // short stay fast after it.
+  function automatic logic [27:0] select_sum(input logic [27:0] a, input logic [27:0] b, input logic carry_in);
+    logic [27:0] result;
+    logic        carry;
+    logic [7:0]  plain;
+    logic [7:0]  plus_one;
+    carry = carry_in;
+    for (int k = 0; k < 28; k += 7) begin
+      plain          = {1'b0, a[k +: 7]} + {1'b0, b[k +: 7]};
+      plus_one       = {1'b0, a[k +: 7]} + {1'b0, b[k +: 7]} + 8'd1;
+      result[k +: 7] = carry ? plus_one[6:0] : plain[6:0];
+      carry          = carry ? plus_one[7] : plain[7];
+    end
+    return result;
+  endfunction
+
   // ==========================================================================
   // Frame
   // ==========================================================================
@@ -119,9 +137,9 @@ module dcr_cic (
       end
     end else begin
       for (int k = 0; k < 2; k++) begin
-        level1[k] <= level1[k] + sample[k];
-        level2[k] <= level2[k] + level1[k];
-        level3[k] <= level3[k] + level2[k];
+        level1[k] <= select_sum(level1[k], sample[k], 1'b0);
+        level2[k] <= select_sum(level2[k], level1[k], 1'b0);
+        level3[k] <= select_sum(level3[k], level2[k], 1'b0);
       end
     end
   end
@@ -132,7 +150,8 @@ module dcr_cic (
 
   // One subtractor serves the six comb stages in phases 4 to 9. The comb
   // states form a ring whose head is always the stage being computed, so
-  // the ring shifts instead of needing a select.
+  // the ring shifts instead of needing a select. The steps are decoded a
+  // cycle ahead, so that the operand select comes from registers.
   localparam int STAGES = 6;
 
   logic [27:0] comb_state [STAGES];
@@ -141,19 +160,40 @@ module dcr_cic (
   logic [27:0] comb_operand;
   logic [27:0] comb_difference;
   logic [15:0] result_i;
-  logic [3:0]  comb_step;
+  logic [3:0]  next_step;
   logic        comb_active;
+  logic        comb_first;
+  logic        comb_quadrature;
+  logic        comb_in_phase;
+  logic        comb_last;
 
-  assign comb_step       = frame_phase - COMB_PHASE;
-  assign comb_active     = comb_step < 4'(STAGES);
-  assign comb_difference = comb_operand - comb_state[0];
+  assign next_step       = frame_phase + 4'd1 - COMB_PHASE;
+  assign comb_difference = select_sum(comb_operand, ~comb_state[0], 1'b1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      comb_active     <= 1'b0;
+      comb_first      <= 1'b0;
+      comb_quadrature <= 1'b0;
+      comb_in_phase   <= 1'b0;
+      comb_last       <= 1'b0;
+    end else begin
+      comb_active     <= next_step < 4'(STAGES);
+      comb_first      <= next_step == 4'd0;
+      comb_quadrature <= next_step == 4'd3;
+      comb_in_phase   <= next_step == 4'd2;
+      comb_last       <= next_step == 4'(STAGES - 1);
+    end
+  end
 
   always_comb begin
-    case (comb_step)
-      4'd0:    comb_operand = level3[0];
-      4'd3:    comb_operand = held_q;
-      default: comb_operand = comb_work;
-    endcase
+    if (comb_first) begin
+      comb_operand = level3[0];
+    end else if (comb_quadrature) begin
+      comb_operand = held_q;
+    end else begin
+      comb_operand = comb_work;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -177,10 +217,10 @@ module dcr_cic (
       held_q   <= '0;
       result_i <= '0;
     end else begin
-      if (comb_step == 4'd0) begin
+      if (comb_first) begin
         held_q <= level3[1];
       end
-      if (comb_step == 4'd2) begin
+      if (comb_in_phase) begin
         result_i <= comb_difference[27:12];
       end
     end
@@ -198,7 +238,7 @@ module dcr_cic (
       out_i     <= '0;
       out_q     <= '0;
       out_tag   <= '0;
-    end else if (comb_step == 4'(STAGES - 1)) begin
+    end else if (comb_last) begin
       out_valid <= started;
       out_i     <= result_i;
       out_q     <= comb_difference[27:12];
