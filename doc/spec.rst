@@ -198,6 +198,14 @@ sum of two samples. Multipliers are shared among the streams so that all ten
 outputs of a block are ready within the 16-cycle frame, whatever T is. The
 delay lines are clocked only in the cycle in which a new block enters.
 
+The multipliers' slot counters run from reset on the free-running frame, in
+which the CIC's first block reaches the FIR at the 27th rising clk_smp edge
+after rst_smp_n is released, and every later block 16 cycles after the one
+before. An assertion checks that each block arrives in slot 0. The delay
+lines hold no reset. A count of the blocks entered since reset, saturating at
+the line length, makes every older place read as zero, so o before block 0 is
+zero as the definition above requires.
+
 7. FFT link
 ===========
 
