@@ -13,6 +13,7 @@
     "rtl/dcr_history.sv",
     "rtl/dcr_irls.sv",
     "rtl/dcr_irls_divider.sv",
+    "rtl/dcr_irls_lane.sv",
     "rtl/dcr_irls_mult.sv",
     "rtl/dcr_irls_pass.sv",
     "rtl/dcr_mixer.sv",

@@ -70,6 +70,7 @@ module dcr_irls #(
     ST_SOLVED,
     ST_INIT_STEP,
     ST_INIT_END,
+    ST_TAYLOR_START,
     ST_TAYLOR_SUB,
     ST_TAYLOR_PUT,
     ST_CS_REQ,
@@ -108,19 +109,18 @@ module dcr_irls #(
   } after_t;
 
   typedef struct packed {
-    logic       accumulate;
     logic       clear;
+    logic       scale;
     logic [3:0] amount;
     logic       use_sum;
     logic       sum_shift;
-    logic [1:0] total_op;
+    logic       add;
+    logic       subtract;
   } lane_ctl_t;
 
-  localparam logic [1:0] TOTAL_KEEP = 2'd0;
-  localparam logic [1:0] TOTAL_ADD  = 2'd1;
-  localparam logic [1:0] TOTAL_SUB  = 2'd2;
-
-  state_t state;
+  // One-hot, because state decodes select the operands of the 78-bit total
+  // adder and a binary decode does not fit in front of it
+  (* fsm_encoding = "one-hot" *) state_t state;
   loop_t  loop_kind;
   after_t after;
 
@@ -209,6 +209,9 @@ module dcr_irls #(
   logic [2:0] column;
   logic [2:0] index;
   logic [2:0] index_end;
+  logic [2:0] operand_index;
+  logic [3:0] lower_index;
+  logic [3:0] gram_index;
 
   // L(i, j) for i > j is register i (i - 1) / 2 + j
   function automatic logic [3:0] lower_slot(input logic [2:0] i, input logic [2:0] j);
@@ -238,173 +241,40 @@ module dcr_irls #(
   logic signed [60:0]   issue_wide_1;
   logic signed [5:0]    issue_narrow_0;
   logic signed [5:0]    issue_narrow_1;
-  lane_ctl_t            issue_ctl;
-
-  logic signed [60:0]   wide_0;
-  logic signed [65:0]   wide_1;
-  logic signed [5:0]    narrow_0;
-  logic signed [5:0]    narrow_1;
-  logic        [72:0]   lane_row [8];
-  logic        [72:0]   lane_level_1 [6];
-  logic        [72:0]   lane_level_2 [4];
-  logic        [72:0]   lane_level_3 [3];
-  logic        [72:0]   lane_tree_sum;
-  logic        [72:0]   lane_tree_carry;
-  logic        [72:0]   lane_sum_row;
-  logic        [72:0]   lane_carry_row;
-  logic signed [72:0]   lane_sum;
-  logic signed [77:0]   accumulator;
   logic                 issue_pair_shift;
-  lane_ctl_t            ctl_1;
-  lane_ctl_t            ctl_2;
-  lane_ctl_t            ctl_3;
-  logic [1:0]           ctl_4;
+  lane_ctl_t            issue_ctl;
+  logic signed [60:0]   operand_held;
 
-  logic signed [77:0]   acc_base;
-  logic signed [77:0]   acc_addend;
-
-  // Radix-4 Booth rows. A negative row is inverted, and its one is added in
-  // a row of its own.
-  function automatic logic [72:0] lane_booth_row(input logic signed [65:0] value, input logic [2:0] bits);
-    logic [72:0] chosen;
-    case (bits)
-      3'b001, 3'b010, 3'b101, 3'b110: chosen = 73'(value);
-      3'b011, 3'b100:                 chosen = 73'(value) << 1;
-      default:                        chosen = '0;
-    endcase
-    return bits[2] ? ~chosen : chosen;
-  endfunction
-
-  function automatic logic [145:0] lane_compress(input logic [72:0] x, input logic [72:0] y, input logic [72:0] z);
-    logic [72:0] sum;
-    logic [72:0] carry;
-    sum   = x ^ y ^ z;
-    carry = ((x & y) | (x & z) | (y & z)) << 1;
-    return {carry, sum};
-  endfunction
-
-  // Operands. The shift of the high pair is applied as the operand is taken.
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      wide_0   <= issue_wide_0;
-      wide_1   <= issue_pair_shift ? (66'(issue_wide_1) <<< 5) : 66'(issue_wide_1);
-      narrow_0 <= issue_narrow_0;
-      narrow_1 <= issue_narrow_1;
-    end
-  end
-
-  // Both products and their sum in carry-save form
-  logic [6:0] booth_0;
-  logic [6:0] booth_1;
-
-  assign booth_0 = {narrow_0, 1'b0};
-  assign booth_1 = {narrow_1, 1'b0};
-
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      lane_row[k]     = lane_booth_row(66'(wide_0), booth_0[2 * k +: 3]) << (2 * k);
-      lane_row[k + 3] = lane_booth_row(wide_1, booth_1[2 * k +: 3]) << (2 * k);
-    end
-    lane_row[6] = {68'd0, booth_0[6], 1'b0, booth_0[4], 1'b0, booth_0[2]};
-    lane_row[7] = {68'd0, booth_1[6], 1'b0, booth_1[4], 1'b0, booth_1[2]};
-  end
-
-  assign {lane_level_1[1], lane_level_1[0]} = lane_compress(lane_row[0], lane_row[1], lane_row[2]);
-  assign {lane_level_1[3], lane_level_1[2]} = lane_compress(lane_row[3], lane_row[4], lane_row[5]);
-  assign lane_level_1[4]                    = lane_row[6];
-  assign lane_level_1[5]                    = lane_row[7];
-
-  assign {lane_level_2[1], lane_level_2[0]} = lane_compress(lane_level_1[0], lane_level_1[1], lane_level_1[2]);
-  assign {lane_level_2[3], lane_level_2[2]} = lane_compress(lane_level_1[3], lane_level_1[4], lane_level_1[5]);
-
-  assign {lane_level_3[1], lane_level_3[0]} = lane_compress(lane_level_2[0], lane_level_2[1], lane_level_2[2]);
-  assign lane_level_3[2]                    = lane_level_2[3];
-
-  assign {lane_tree_carry, lane_tree_sum} = lane_compress(lane_level_3[0], lane_level_3[1], lane_level_3[2]);
-
-  always_ff @(posedge clk) begin
-    lane_sum_row   <= lane_tree_sum;
-    lane_carry_row <= lane_tree_carry;
-    lane_sum       <= lane_sum_row + lane_carry_row;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ctl_1 <= '0;
-      ctl_2 <= '0;
-      ctl_3 <= '0;
-      ctl_4 <= TOTAL_KEEP;
-    end else begin
-      if (kill) begin
-        ctl_1 <= '0;
-        ctl_2 <= '0;
-        ctl_3 <= '0;
-        ctl_4 <= TOTAL_KEEP;
-      end else begin
-        ctl_1 <= issue ? issue_ctl : '0;
-        ctl_2 <= ctl_1;
-        ctl_3 <= ctl_2;
-        ctl_4 <= ctl_3.total_op;
-      end
-    end
-  end
-
-  assign acc_base   = (ctl_3.clear ? 78'sd0 : accumulator) >>> ctl_3.amount;
-  assign acc_addend = !ctl_3.use_sum ? 78'sd0 : (ctl_3.sum_shift ? (78'(lane_sum) <<< 10) : 78'(lane_sum));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      accumulator <= '0;
-    end else if (ctl_3.accumulate) begin
-      accumulator <= acc_base + acc_addend;
-    end
-  end
-
-  // Direct updates of the total from the sequencer
   logic               total_load;
   logic signed [77:0] total_load_value;
   logic               total_direct;
-  logic               total_keep;
-  logic               total_from_coef;
-  logic               total_subtract;
-  logic signed [77:0] total_operand;
-  logic signed [77:0] total_base;
-  logic [2:0]         coef_index_a;
+  logic               total_taylor;
+  logic signed [55:0] total_operand;
 
-  always_comb begin
-    if (total_keep) begin
-      total_base = total;
-    end else if (total_from_coef) begin
-      total_base = 78'(coef[coef_index_a]);
-    end else begin
-      total_base = '0;
-    end
-  end
-
-  // One adder serves the lanes and the sequencer
-  logic               total_from_lane;
-  logic               total_negate;
-  logic signed [77:0] total_left;
-  logic signed [77:0] total_right;
-  logic signed [77:0] total_next;
-
-  assign total_from_lane = (ctl_4 == TOTAL_ADD) || (ctl_4 == TOTAL_SUB);
-  assign total_negate    = total_from_lane ? (ctl_4 == TOTAL_SUB) : total_subtract;
-  assign total_left      = total_from_lane ? total : total_base;
-  assign total_right     = total_from_lane ? accumulator : total_operand;
-  assign total_next      = total_left + (total_right ^ {78{total_negate}}) + 78'(total_negate);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      total <= '0;
-    end else if (total_from_lane) begin
-      total <= total_next;
-    end else if (total_load) begin
-      total <= total_load_value;
-    end else if (total_direct) begin
-      total <= total_next;
-    end
-  end
+  dcr_irls_lane u_lane (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .issue            (issue),
+    .issue_wide_0     (issue_wide_0),
+    .issue_wide_1     (issue_wide_1),
+    .issue_pair_shift (issue_pair_shift),
+    .issue_narrow_0   (issue_narrow_0),
+    .issue_narrow_1   (issue_narrow_1),
+    .issue_clear      (issue_ctl.clear),
+    .issue_scale      (issue_ctl.scale),
+    .issue_amount     (issue_ctl.amount),
+    .issue_use_sum    (issue_ctl.use_sum),
+    .issue_sum_shift  (issue_ctl.sum_shift),
+    .issue_add        (issue_ctl.add),
+    .issue_subtract   (issue_ctl.subtract),
+    .total_load       (total_load),
+    .total_load_value (total_load_value),
+    .total_direct     (total_direct),
+    .total_taylor     (total_taylor),
+    .total_operand    (78'(total_operand)),
+    .taylor_operand   (operand_held),
+    .total            (total)
+  );
 
   // ==========================================================================
   // Divider
@@ -415,23 +285,25 @@ module dcr_irls #(
   logic [47:0]        div_divisor;
   logic               div_busy;
   logic               div_done;
-  logic signed [55:0] div_quotient;
+  logic signed [47:0] div_quotient;
+  logic signed [55:0] div_quotient_wide;
   logic               div_idle;
   logic               div_to_coef_next;
   logic               div_to_coef;
   logic [3:0]         div_target;
 
   dcr_irls_divider u_divider (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .kill     (kill),
-    .start    (div_start),
-    .narrow   (!div_to_coef_next),
-    .dividend (div_dividend),
-    .divisor  (div_divisor),
-    .busy     (div_busy),
-    .done     (div_done),
-    .quotient (div_quotient)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .kill          (kill),
+    .start         (div_start),
+    .narrow        (!div_to_coef_next),
+    .dividend      (div_dividend),
+    .divisor       (div_divisor),
+    .busy          (div_busy),
+    .done          (div_done),
+    .quotient      (div_quotient),
+    .quotient_wide (div_quotient_wide)
   );
 
   // The quotient is written at the end of the done cycle, before any reader
@@ -441,9 +313,9 @@ module dcr_irls #(
   // Each solve writes these before it reads them, so they carry no reset
   always_ff @(posedge clk) begin
     if (div_done && !div_to_coef) begin
-      lower[div_target] <= div_quotient[47:0];
+      lower[div_target] <= div_quotient;
     end
-    if (!kill && state == ST_E_END) begin
+    if (state == ST_E_END) begin
       if (column != row) begin
         scaled[column] <= total[47:0];
       end else begin
@@ -459,9 +331,9 @@ module dcr_irls #(
   logic signed [49:0] multiplier_bits;
   logic [2:0]         pair;
   logic [2:0]         pair_count;
+  logic [2:0]         last_pair;
   logic [6:0]         shift_left;
   logic signed [47:0] lower_read;
-  logic [3:0]         lower_index;
   logic signed [49:0] operand_x;
   logic signed [60:0] operand_y;
   logic [6:0]         corr_shift;
@@ -488,44 +360,58 @@ module dcr_irls #(
     endcase
   endfunction
 
-  always_comb begin
-    case (loop_kind)
-      LOOP_E:    lower_index = lower_slot(column, index);
-      LOOP_Y:    lower_index = lower_slot(row, index);
-      default:   lower_index = lower_slot(index, row);
-    endcase
-  end
+  // Operands are selected one cycle ahead of their first pair and held, the
+  // next product's during the last pair of the current one. The Taylor
+  // steps and the dividends of the back substitution are held the same way.
+  // The select indices are registers stepped with each load, so that no
+  // index arithmetic sits in front of the wide selects.
+  logic               next_product;
+  logic               operand_load;
+  logic [3:0]         lower_step;
 
+  assign next_product = (state == ST_ISSUE) && (pair == last_pair) && (loop_kind != LOOP_CORR) && (index != index_end);
+  assign operand_load = (state == ST_PREP) || next_product || (state == ST_TAYLOR_START) || (state == ST_TAYLOR_SUB) ||
+                        (state == ST_BACK_END);
+
+  // Rows of L lie one after the other. Down a column, L(k + 1, j) is k
+  // slots after L(k, j).
+  assign lower_step = (loop_kind == LOOP_BACK) ? {1'b0, operand_index} : 4'd1;
   assign lower_read = lower[lower_index];
 
   always_comb begin
     operand_x = '0;
-    operand_y = coef[index];
+    operand_y = coef[operand_index];
     case (loop_kind)
       LOOP_E: begin
-        operand_x = 50'(scaled[index]);
+        operand_x = 50'(scaled[operand_index]);
         operand_y = 61'(lower_read);
       end
       LOOP_Y, LOOP_BACK: begin
         operand_x = 50'(lower_read);
       end
       LOOP_INIT_S: begin
-        case (index)
+        case (operand_index)
           3'd0:    operand_x = 50'sh10000;
           3'd1:    operand_x = 50'(time_start);
-          default: operand_x = 50'(signed'(first_power[index - 3'd2]));
+          default: operand_x = 50'(signed'(first_power[operand_index - 3'd2]));
         endcase
       end
       LOOP_INIT_D: begin
-        case (index)
+        case (operand_index)
           3'd1:    operand_x = 50'sd128;
-          default: operand_x = 50'(signed'(first_step[index - 3'd2]));
+          default: operand_x = 50'(signed'(first_step[operand_index - 3'd2]));
         endcase
       end
       default: begin
         operand_x = 50'(falling_factor(index, column));
       end
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (operand_load) begin
+      operand_held <= operand_y;
+    end
   end
 
   // e(j, m) is always negative: 14 + (13 + s) m - 15 j bits to the right
@@ -535,58 +421,53 @@ module dcr_irls #(
   // Lane issue
   // ==========================================================================
 
-  logic [2:0] last_pair;
-
   assign last_pair = pair_count - 3'd1;
 
   always_comb begin
     issue          = 1'b0;
-    issue_wide_0   = operand_y;
-    issue_wide_1   = operand_y;
+    issue_wide_0   = operand_held;
+    issue_wide_1   = operand_held;
     issue_narrow_0 = {1'b0, multiplier_bits[4:0]};
     issue_narrow_1 = (pair == last_pair) ? 6'(signed'(multiplier_bits[9:5])) : {1'b0, multiplier_bits[9:5]};
     issue_ctl      = '0;
     issue_pair_shift = 1'b0;
 
     if (lane_issue) begin
-      issue            = 1'b1;
-      issue_wide_0     = lane_odd ? coef[4] : coef[2];
-      issue_wide_1     = lane_odd ? coef[5] : coef[3];
-      issue_narrow_0   = lane_step_0;
-      issue_narrow_1   = lane_step_1;
-      issue_ctl.accumulate = lane_accumulate;
-      issue_ctl.use_sum  = 1'b1;
-      issue_ctl.total_op   = lane_commit ? TOTAL_ADD : TOTAL_KEEP;
+      issue              = 1'b1;
+      issue_wide_0       = lane_odd ? coef[4] : coef[2];
+      issue_wide_1       = lane_odd ? coef[5] : coef[3];
+      issue_narrow_0     = lane_step_0;
+      issue_narrow_1     = lane_step_1;
+      issue_ctl.use_sum  = lane_accumulate;
+      issue_ctl.add      = lane_commit;
     end else if (state == ST_ISSUE) begin
-      issue                = 1'b1;
-      issue_ctl.accumulate     = 1'b1;
-      issue_ctl.use_sum      = 1'b1;
-      issue_pair_shift     = 1'b1;
+      issue             = 1'b1;
+      issue_ctl.use_sum = 1'b1;
+      issue_pair_shift  = 1'b1;
       case (loop_kind)
         LOOP_INIT_S: begin
-          issue_ctl.clear   = (pair == 3'd0);
+          issue_ctl.clear     = (pair == 3'd0);
           issue_ctl.sum_shift = (pair == 3'd1);
-          issue_ctl.total_op    = (pair == 3'd1) ? TOTAL_ADD : TOTAL_KEEP;
+          issue_ctl.add       = (pair == 3'd1);
         end
         LOOP_INIT_D: begin
-          issue_ctl.clear   = (pair == 3'd0) && (index == 3'd1);
+          issue_ctl.clear     = (pair == 3'd0) && (index == 3'd1);
           issue_ctl.sum_shift = (pair == 3'd1);
         end
         LOOP_CORR: begin
           issue_ctl.clear = 1'b1;
         end
         default: begin
-          issue_ctl.clear   = (pair == 3'd0);
-          issue_ctl.amount  = (pair == 3'd0 || pair == 3'd4) ? 4'd0 : 4'd10;
+          issue_ctl.clear     = (pair == 3'd0);
+          issue_ctl.scale     = (pair != 3'd0) && (pair != 3'd4);
           issue_ctl.sum_shift = (pair == 3'd4);
-          issue_ctl.total_op    = (pair == 3'd4) ? TOTAL_SUB : TOTAL_KEEP;
+          issue_ctl.subtract  = (pair == 3'd4);
         end
       endcase
     end else if (state == ST_SHIFT) begin
-      issue            = 1'b1;
-      issue_ctl.accumulate = 1'b1;
-      issue_ctl.amount = (shift_left > 7'd15) ? 4'd15 : shift_left[3:0];
-      issue_ctl.total_op   = (shift_left <= 7'd15) ? TOTAL_ADD : TOTAL_KEEP;
+      issue              = 1'b1;
+      issue_ctl.amount   = (shift_left > 7'd15) ? 4'd15 : shift_left[3:0];
+      issue_ctl.add      = (shift_left <= 7'd15);
     end
   end
 
@@ -612,41 +493,48 @@ module dcr_irls #(
     return value[31:0];
   endfunction
 
+  // T - P' lies within +-2^15, so 17 bits of the difference suffice
   assign rounded        = (33'(total_sat) + 33'sh8000) >>> 16;
   assign generator_wide = rounded <<< 16;
+  assign residual_word  = 32'(signed'(17'(total_sat[16:0] - generator_word[16:0])));
 
   // Operands of the product loops and the write-out are loaded before every
   // use, so they carry no reset
   always_ff @(posedge clk) begin
-    if (!kill) begin
-      case (state)
-        ST_PREP: begin
+    case (state)
+      ST_PREP: begin
+        multiplier_bits <= operand_x;
+      end
+      ST_ISSUE: begin
+        if (next_product) begin
           multiplier_bits <= operand_x;
-        end
-        ST_ISSUE: begin
+        end else begin
           multiplier_bits <= multiplier_bits >>> 10;
         end
-        ST_CS_WAIT: begin
-          if (wait_count == 2'd0) begin
-            captured <= cs_rdata;
-          end
+      end
+      ST_CS_WAIT: begin
+        if (wait_count == 2'd0) begin
+          captured <= cs_rdata;
         end
-        ST_ROUND_1: begin
-          total_sat <= saturate_32(total);
+      end
+      ST_BACK_WAIT: begin
+        total_operand <= div_quotient_wide;
+      end
+      ST_STEP: begin
+        total_operand <= 56'(signed'(captured));
+      end
+      ST_ROUND_1: begin
+        total_sat <= saturate_32(total);
+      end
+      ST_ROUND_2: begin
+        if (generator_wide > 33'sh7FFF_FFFF) begin
+          generator_word <= 32'sh7FFF_FFFF;
+        end else begin
+          generator_word <= generator_wide[31:0];
         end
-        ST_ROUND_2: begin
-          if (generator_wide > 33'sh7FFF_FFFF) begin
-            generator_word <= 32'sh7FFF_FFFF;
-          end else begin
-            generator_word <= generator_wide[31:0];
-          end
-        end
-        ST_ROUND_3: begin
-          residual_word <= total_sat - generator_word;
-        end
-        default: ;
-      endcase
-    end
+      end
+      default: ;
+    endcase
   end
 
   // ==========================================================================
@@ -665,16 +553,12 @@ module dcr_irls #(
   always_comb begin
     total_load       = 1'b0;
     total_load_value = '0;
-    total_direct    = 1'b0;
-    total_keep      = 1'b0;
-    total_from_coef = 1'b0;
-    total_subtract  = 1'b0;
-    total_operand   = '0;
-    coef_index_a    = row;
+    total_direct     = 1'b0;
+    total_taylor     = 1'b0;
     case (state)
       ST_ROW: begin
         total_load       = 1'b1;
-        total_load_value = 78'(signed'(gram[{1'b0, row} + {1'b0, column}]));
+        total_load_value = 78'(signed'(gram[gram_index]));
       end
       ST_Y_INIT: begin
         total_load       = 1'b1;
@@ -684,23 +568,25 @@ module dcr_irls #(
         total_load = div_idle;
       end
       ST_BACK_ADD: begin
-        total_direct  = 1'b1;
-        total_keep    = 1'b1;
-        total_operand = 78'(coef[row]);
+        total_direct = 1'b1;
       end
       ST_SOLVED, ST_CORR_BEGIN: begin
         total_load = 1'b1;
       end
+      ST_TAYLOR_START: begin
+        total_load       = 1'b1;
+        total_load_value = 78'(coef[5]);
+      end
       ST_TAYLOR_SUB: begin
-        total_direct    = 1'b1;
-        total_from_coef = 1'b1;
-        total_subtract  = 1'b1;
-        total_operand   = 78'(coef[row + 3'd1]);
+        total_direct = 1'b1;
+        total_taylor = 1'b1;
+      end
+      ST_TAYLOR_PUT: begin
+        total_load       = (row == column);
+        total_load_value = 78'(coef[5]);
       end
       ST_ADD_P, ST_ADD_R: begin
-        total_direct  = 1'b1;
-        total_keep    = 1'b1;
-        total_operand = 78'(signed'(captured));
+        total_direct = 1'b1;
       end
       default: ;
     endcase
@@ -714,9 +600,10 @@ module dcr_irls #(
     if (state == ST_DIV_L) begin
       div_start = div_idle;
     end else if (state == ST_BACK_DIV) begin
-      div_start    = div_idle;
-      div_dividend = coef[row][47:0];
-      div_divisor  = pivot[row];
+      div_start = div_idle;
+      if (row != 3'd5) begin
+        div_dividend = operand_held[47:0];
+      end
     end
   end
 
@@ -748,6 +635,9 @@ module dcr_irls #(
       column         <= '0;
       index          <= '0;
       index_end      <= '0;
+      operand_index  <= '0;
+      lower_index    <= '0;
+      gram_index     <= '0;
       pair           <= '0;
       pair_count     <= '0;
       shift_left     <= '0;
@@ -762,11 +652,6 @@ module dcr_irls #(
       for (int n = 0; n < 6; n++) coef[n] <= '0;
     end else begin
       pass_start <= 1'b0;
-
-      // Quotients land in their register when the divider ends
-      if (div_done && div_to_coef) begin
-        coef[div_target[2:0]] <= 61'(div_quotient);
-      end
 
       if (kill) begin
         state       <= ST_FINISH;
@@ -820,13 +705,16 @@ module dcr_irls #(
               residual_max <= pass_residual;
             end
             if (pass_index == 2'd1 && pass_all_four) begin
-              state  <= ST_TAYLOR_SUB;
-              row    <= 3'd4;
-              column <= 3'd0;
+              state         <= ST_TAYLOR_START;
+              row           <= 3'd4;
+              column        <= 3'd0;
+              operand_index <= 3'd4;
+              loop_kind     <= LOOP_CORR;
             end else begin
-              state  <= ST_ROW;
-              row    <= 3'd0;
-              column <= 3'd0;
+              state      <= ST_ROW;
+              row        <= 3'd0;
+              column     <= 3'd0;
+              gram_index <= 4'd0;
             end
           end
 
@@ -834,9 +722,11 @@ module dcr_irls #(
           // Factor, row by row
           // ------------------------------------------------------------------
           ST_ROW: begin
-            index     <= 3'd0;
-            index_end <= column - 3'd1;
-            loop_kind <= LOOP_E;
+            index         <= 3'd0;
+            index_end     <= column - 3'd1;
+            loop_kind     <= LOOP_E;
+            operand_index <= 3'd0;
+            lower_index   <= lower_slot(column, 3'd0);
             if (column == 3'd0) begin
               state <= ST_E_END;
             end else if (column == row) begin
@@ -870,6 +760,7 @@ module dcr_irls #(
               div_to_coef <= 1'b0;
               div_target  <= lower_slot(row, column);
               column      <= column + 3'd1;
+              gram_index  <= {1'b0, row} + {1'b0, column} + 4'd1;
               state       <= ST_ROW;
             end
           end
@@ -878,20 +769,24 @@ module dcr_irls #(
           // Forward substitution
           // ------------------------------------------------------------------
           ST_Y_INIT: begin
-            index     <= 3'd0;
-            index_end <= row - 3'd1;
-            loop_kind <= LOOP_Y;
+            index         <= 3'd0;
+            index_end     <= row - 3'd1;
+            loop_kind     <= LOOP_Y;
+            operand_index <= 3'd0;
+            lower_index   <= lower_slot(row, 3'd0);
             state     <= (row == 3'd0) ? ST_Y_END : ST_PREP;
           end
 
           ST_Y_END: begin
-            coef[row] <= 61'(signed'(total[47:0]));
+            coef[row] <= total[60:0];
             column    <= 3'd0;
             if (row == 3'd5) begin
-              state <= ST_BACK_DIV;
+              column <= 3'd5;
+              state  <= ST_BACK_DIV;
             end else begin
-              row   <= row + 3'd1;
-              state <= ST_ROW;
+              row        <= row + 3'd1;
+              gram_index <= {1'b0, row} + 4'd1;
+              state      <= ST_ROW;
             end
           end
 
@@ -900,11 +795,13 @@ module dcr_irls #(
           // ------------------------------------------------------------------
           ST_BACK_DIV: begin
             if (div_idle) begin
-              div_to_coef <= 1'b1;
-              div_target  <= {1'b0, row};
-              index       <= row + 3'd1;
-              index_end   <= 3'd5;
-              loop_kind   <= LOOP_BACK;
+              div_to_coef   <= 1'b1;
+              div_target    <= {1'b0, row};
+              index         <= row + 3'd1;
+              index_end     <= 3'd5;
+              loop_kind     <= LOOP_BACK;
+              operand_index <= row + 3'd1;
+              lower_index   <= lower_slot(row + 3'd1, row);
               state       <= (row == 3'd5) ? ST_BACK_WAIT : ST_PREP;
             end
           end
@@ -916,16 +813,18 @@ module dcr_irls #(
           end
 
           ST_BACK_ADD: begin
-            state <= ST_BACK_END;
+            operand_index <= row - 3'd1;
+            state         <= ST_BACK_END;
           end
 
           ST_BACK_END: begin
-            coef[row] <= 61'(signed'(total[55:0]));
+            coef[row] <= total[60:0];
             if (row == 3'd0) begin
               state <= ST_SOLVED;
             end else begin
-              row   <= row - 3'd1;
-              state <= ST_BACK_DIV;
+              row    <= row - 3'd1;
+              column <= row - 3'd1;
+              state  <= ST_BACK_DIV;
             end
           end
 
@@ -934,21 +833,25 @@ module dcr_irls #(
           // ------------------------------------------------------------------
           ST_SOLVED: begin
             if ({1'b0, pass_index} + 3'd1 == passes) begin
-              state  <= ST_TAYLOR_SUB;
-              row    <= 3'd4;
-              column <= 3'd0;
+              state         <= ST_TAYLOR_START;
+              row           <= 3'd4;
+              column        <= 3'd0;
+              operand_index <= 3'd4;
+              loop_kind     <= LOOP_CORR;
             end else begin
-              index     <= 3'd0;
-              index_end <= 3'd5;
-              loop_kind <= LOOP_INIT_S;
-              state     <= ST_PREP;
+              index         <= 3'd0;
+              index_end     <= 3'd5;
+              loop_kind     <= LOOP_INIT_S;
+              operand_index <= 3'd0;
+              state         <= ST_PREP;
             end
           end
 
           ST_INIT_STEP: begin
-            index     <= 3'd1;
-            index_end <= 3'd5;
-            loop_kind <= LOOP_INIT_D;
+            index         <= 3'd1;
+            index_end     <= 3'd5;
+            loop_kind     <= LOOP_INIT_D;
+            operand_index <= 3'd1;
             state     <= ST_PREP;
           end
 
@@ -961,8 +864,10 @@ module dcr_irls #(
           // Product loops
           // ------------------------------------------------------------------
           ST_PREP: begin
-            pair       <= 3'd0;
-            shift_left <= corr_shift;
+            pair          <= 3'd0;
+            shift_left    <= corr_shift;
+            operand_index <= operand_index + 3'd1;
+            lower_index   <= lower_index + lower_step;
             case (loop_kind)
               LOOP_INIT_S, LOOP_INIT_D: pair_count <= 3'd2;
               LOOP_CORR:                pair_count <= 3'd1;
@@ -971,6 +876,8 @@ module dcr_irls #(
             state <= ST_ISSUE;
           end
 
+          // Products of one loop follow without a gap, the next multiplier
+          // being taken with the last pair
           ST_ISSUE: begin
             pair <= pair + 3'd1;
             if (pair == last_pair) begin
@@ -980,8 +887,10 @@ module dcr_irls #(
                 wait_count <= 2'd3;
                 state      <= ST_DRAIN;
               end else begin
-                index <= index + 3'd1;
-                state <= ST_PREP;
+                index         <= index + 3'd1;
+                pair          <= 3'd0;
+                operand_index <= operand_index + 3'd1;
+                lower_index   <= lower_index + lower_step;
               end
             end
           end
@@ -993,8 +902,9 @@ module dcr_irls #(
               wait_count <= 2'd3;
               state      <= ST_DRAIN;
             end else begin
-              index <= index + 3'd1;
-              state <= ST_PREP;
+              index         <= index + 3'd1;
+              operand_index <= index + 3'd1;
+              state         <= ST_PREP;
             end
           end
 
@@ -1021,6 +931,13 @@ module dcr_irls #(
           // ------------------------------------------------------------------
           // Conversion to the origin of the NCO (Taylor shift by -1)
           // ------------------------------------------------------------------
+          // Each step is coef[row] - coef[row + 1], with coef[row] held as
+          // an operand and the updated coef[row + 1] left in the total
+          ST_TAYLOR_START: begin
+            operand_index <= 3'd3;
+            state         <= ST_TAYLOR_SUB;
+          end
+
           ST_TAYLOR_SUB: begin
             state <= ST_TAYLOR_PUT;
           end
@@ -1028,12 +945,14 @@ module dcr_irls #(
           ST_TAYLOR_PUT: begin
             coef[row] <= total[60:0];
             if (row != column) begin
-              row   <= row - 3'd1;
-              state <= ST_TAYLOR_SUB;
+              row           <= row - 3'd1;
+              operand_index <= (row - 3'd1 == column) ? 3'd4 : row - 3'd2;
+              state         <= ST_TAYLOR_SUB;
             end else if (column != 3'd4) begin
-              column <= column + 3'd1;
-              row    <= 3'd4;
-              state  <= ST_TAYLOR_SUB;
+              column        <= column + 3'd1;
+              row           <= 3'd4;
+              operand_index <= (column == 3'd3) ? 3'd4 : 3'd3;
+              state         <= ST_TAYLOR_SUB;
             end else begin
               cs_we   <= 1'b0;
               cs_snap <= 1'b1;
@@ -1119,8 +1038,9 @@ module dcr_irls #(
           // Correction and written words, j = 0 to 5
           // ------------------------------------------------------------------
           ST_CORR_BEGIN: begin
-            column    <= word_j;
-            index     <= word_j;
+            column        <= word_j;
+            index         <= word_j;
+            operand_index <= word_j;
             index_end <= (word_j == 3'd0) ? 3'd0 : 3'd5;
             loop_kind <= LOOP_CORR;
             state     <= ST_PREP;

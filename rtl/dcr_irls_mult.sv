@@ -4,17 +4,19 @@
 
 module dcr_irls_mult (
   input  logic               clk,
-  input  logic               rst_n,
   input  logic signed [17:0] multiplicand,
   input  logic signed [17:0] multiplier,
   output logic signed [19:0] product
 );
 
-  // The operand and carry-save registers are always written three cycles
-  // before the product is used, so they carry no reset.
+  // Every register here is written in each cycle, and a product is used
+  // only three cycles after its operands, so none carries a reset
 
   logic signed [17:0] held_a;
-  logic signed [17:0] held_b;
+  logic        [8:0]  digit_one;
+  logic        [8:0]  digit_two;
+  logic        [8:0]  digit_negative;
+  logic        [18:0] extended_b;
   logic        [35:0] row [10];
   logic        [35:0] level_1 [7];
   logic        [35:0] level_2 [5];
@@ -26,8 +28,10 @@ module dcr_irls_mult (
   logic        [35:0] tree_carry;
   // The low 16 bits only carry into the kept ones
   /* verilator lint_off UNUSEDSIGNAL */
-  logic        [35:0] total;
+  logic        [16:0] low_total;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        [19:0] high_total;
+  logic        [19:0] high_total_1;
 
   // Sign extension of the nine rows, folded into one constant
   localparam logic [35:0] SIGN_CONSTANT = 36'h0_0000_0000
@@ -35,14 +39,11 @@ module dcr_irls_mult (
                                         - 36'h0_0100_0000 - 36'h0_0400_0000 - 36'h0_1000_0000
                                         - 36'h0_4000_0000 - 36'h1_0000_0000 - 36'h4_0000_0000;
 
-  function automatic logic [18:0] booth_row(input logic [17:0] value, input logic [2:0] bits);
+  function automatic logic [18:0] booth_row(input logic [17:0] value, input logic one, input logic two,
+                                            input logic negative);
     logic [18:0] chosen;
-    case (bits)
-      3'b001, 3'b010, 3'b101, 3'b110: chosen = {value[17], value};
-      3'b011, 3'b100:                 chosen = {value, 1'b0};
-      default:                        chosen = '0;
-    endcase
-    return bits[2] ? ~chosen : chosen;
+    chosen = ({19{one}} & {value[17], value}) | ({19{two}} & {value, 1'b0});
+    return negative ? ~chosen : chosen;
   endfunction
 
   function automatic logic [71:0] compress(input logic [35:0] x, input logic [35:0] y, input logic [35:0] z);
@@ -53,29 +54,33 @@ module dcr_irls_mult (
     return {carry, sum};
   endfunction
 
-  // Operands
+  // Operands. The radix-4 Booth digits of the multiplier are formed before
+  // the register, to keep their decode out of the tree's cycle.
+  assign extended_b = {multiplier, 1'b0};
+
   always_ff @(posedge clk) begin
     held_a <= multiplicand;
-    held_b <= multiplier;
+    for (int i = 0; i < 9; i++) begin
+      digit_one[i]      <= extended_b[2 * i + 1] ^ extended_b[2 * i];
+      digit_two[i]      <= (extended_b[2 * i +: 3] == 3'b011) || (extended_b[2 * i +: 3] == 3'b100);
+      digit_negative[i] <= extended_b[2 * i + 2];
+    end
   end
 
-  // Radix-4 Booth rows. A negative row is inverted and its one is added two
-  // bits below the next row.
+  // Booth rows. A negative row is inverted and its one is added two bits
+  // below the next row.
   logic [18:0] digit_row [9];
-  logic [18:0] extended_b;
-
-  assign extended_b = {held_b, 1'b0};
 
   always_comb begin
     for (int i = 0; i < 9; i++) begin
-      digit_row[i] = booth_row(held_a, extended_b[2 * i +: 3]);
+      digit_row[i] = booth_row(held_a, digit_one[i], digit_two[i], digit_negative[i]);
     end
     row[0] = 36'({~digit_row[0][18], digit_row[0][17:0]});
     for (int i = 1; i < 9; i++) begin
       row[i] = (36'({~digit_row[i][18], digit_row[i][17:0]}) << (2 * i))
-             | (36'(extended_b[2 * i]) << (2 * i - 2));
+             | (36'(digit_negative[i - 1]) << (2 * i - 2));
     end
-    row[9] = SIGN_CONSTANT | (36'(held_b[17]) << 16);
+    row[9] = SIGN_CONSTANT | (36'(digit_negative[8]) << 16);
   end
 
   // Carry-save tree, ten rows to two
@@ -102,15 +107,14 @@ module dcr_irls_mult (
     carry_row <= tree_carry;
   end
 
-  // Final add
-  assign total = sum_row + carry_row;
+  // Final add. The kept bits are formed for both carries out of the low 16
+  // and chosen by it, so the two carry chains run side by side.
+  assign low_total    = {1'b0, sum_row[15:0]} + {1'b0, carry_row[15:0]};
+  assign high_total   = sum_row[35:16] + carry_row[35:16];
+  assign high_total_1 = sum_row[35:16] + carry_row[35:16] + 20'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product <= '0;
-    end else begin
-      product <= total[35:16];
-    end
+  always_ff @(posedge clk) begin
+    product <= low_total[16] ? high_total_1 : high_total;
   end
 
 endmodule

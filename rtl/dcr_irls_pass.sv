@@ -50,22 +50,21 @@ module dcr_irls_pass (
   logic               running;
   logic               odd;
   logic [10:0]        slot;
+  logic [10:0]        slot_next;
   logic signed [17:0] time_now;
+  logic [10:0]        present;
 
   // ==========================================================================
   // Schedule position
   // ==========================================================================
 
-  function automatic logic entry_valid(input logic [10:0] slot_value, input logic [10:0] count_value,
-                                       input logic [3:0] age);
-    logic [11:0] index;
-    index = {1'b0, slot_value} - {8'd0, age};
-    return !index[11] && (index[10:0] < count_value);
-  endfunction
-
   function automatic logic signed [17:0] time_of(input logic signed [17:0] newest, input logic [3:0] age);
     return newest - {7'd0, age, 7'd0};
   endfunction
+
+  // present[a] is set while entry slot - a exists, so that no stage needs
+  // its own compare against the count
+  assign slot_next = slot + 11'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -73,28 +72,34 @@ module dcr_irls_pass (
       odd      <= 1'b0;
       slot     <= '0;
       time_now <= '0;
-      done     <= 1'b0;
-    end else if (kill) begin
-      running <= 1'b0;
-      done    <= 1'b0;
-    end else if (start) begin
-      running  <= 1'b1;
-      odd      <= 1'b0;
-      slot     <= '0;
-      time_now <= time_start;
+      present  <= '0;
       done     <= 1'b0;
     end else begin
       done <= 1'b0;
-      if (running) begin
+      if (start) begin
+        running  <= 1'b1;
+        odd      <= 1'b0;
+        slot     <= '0;
+        time_now <= time_start;
+        present  <= {10'd0, count != 11'd0};
+      end else if (running) begin
         odd <= !odd;
         if (odd) begin
-          slot     <= slot + 11'd1;
+          slot     <= slot_next;
           time_now <= time_now + 18'sd128;
+          present  <= {present[9:0], slot_next < count};
           if (slot == count + 11'd12) begin
             running <= 1'b0;
             done    <= 1'b1;
           end
         end
+      end
+
+      // An abort stops the pass. The position may step once more, which does
+      // no harm, because every start loads it.
+      if (kill) begin
+        running <= 1'b0;
+        done    <= 1'b0;
       end
     end
   end
@@ -111,6 +116,8 @@ module dcr_irls_pass (
   logic signed [17:0] power_7 [2];
   logic signed [17:0] deviation_0;
   logic signed [17:0] deviation_1;
+  logic        [17:0] deviation_size;
+  logic signed [17:0] time_old;
 
   logic signed [17:0] unit_a [7];
   logic signed [17:0] unit_b [7];
@@ -153,7 +160,6 @@ module dcr_irls_pass (
   for (genvar u = 0; u < 7; u++) begin : g_unit
     dcr_irls_mult u_mult (
       .clk          (clk),
-      .rst_n        (rst_n),
       .multiplicand (unit_a[u]),
       .multiplier   (unit_b[u]),
       .product      (unit_q[u])
@@ -164,17 +170,10 @@ module dcr_irls_pass (
   // Delay lines, one step per entry
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < 9; s++) power_2[s] <= '0;
-      for (int s = 0; s < 8; s++) power_3[s] <= '0;
-      for (int s = 0; s < 6; s++) power_4[s] <= '0;
-      for (int s = 0; s < 5; s++) power_5[s] <= '0;
-      for (int s = 0; s < 3; s++) power_6[s] <= '0;
-      for (int s = 0; s < 2; s++) power_7[s] <= '0;
-      deviation_0 <= '0;
-      deviation_1 <= '0;
-    end else if (running) begin
+  // Values of entries that do not exist stay in these lines, but every
+  // stage that reads them is masked by present, so they carry no reset
+  always_ff @(posedge clk) begin
+    if (running) begin
       if (odd) begin
         power_2[0] <= unit_q[0][17:0];
         for (int s = 1; s < 9; s++) power_2[s] <= power_2[s-1];
@@ -182,8 +181,10 @@ module dcr_irls_pass (
         for (int s = 1; s < 6; s++) power_4[s] <= power_4[s-1];
         power_6[0] <= unit_q[2][17:0];
         for (int s = 1; s < 3; s++) power_6[s] <= power_6[s-1];
-        deviation_0 <= rd_data;
-        deviation_1 <= deviation_0;
+        deviation_0    <= rd_data;
+        deviation_1    <= deviation_0;
+        deviation_size <= rd_data[17] ? 18'(-rd_data) : 18'(rd_data);
+        time_old       <= time_of(time_now, 9);
       end else begin
         power_3[0] <= unit_q[0][17:0];
         for (int s = 1; s < 8; s++) power_3[s] <= power_3[s-1];
@@ -208,7 +209,7 @@ module dcr_irls_pass (
       rd_en   <= 1'b0;
       rd_addr <= '0;
     end else begin
-      rd_en <= running && !odd && !kill && entry_valid(slot, count, 7);
+      rd_en <= running && !odd && !kill && present[7];
       if (running && !odd) begin
         rd_addr <= read_index;
       end
@@ -226,22 +227,31 @@ module dcr_irls_pass (
     return newest - {middle, 1'b0} + oldest;
   endfunction
 
-  logic [10:0] lane_index;
-
-  assign lane_index      = slot - 11'd6;
   assign lane_issue      = running && weighted;
   assign lane_odd        = odd;
   assign lane_step_0     = odd ? second_difference(power_4[1][5:0], power_4[2][4:0], power_4[3][5:0])
                                : second_difference(power_2[4][5:0], power_2[5][4:0], power_2[6][5:0]);
   assign lane_step_1     = odd ? second_difference(power_5[0][5:0], power_5[1][4:0], power_5[2][5:0])
                                : second_difference(power_3[2][5:0], power_3[3][4:0], power_3[4][5:0]);
-  assign lane_accumulate = entry_valid(slot, count, 6) && (lane_index >= 11'd2);
-  assign lane_commit     = odd && entry_valid(slot, count, 6) && (lane_index >= 11'd1);
+  assign lane_accumulate = present[6] && present[8];
+  assign lane_commit     = odd && present[6] && present[7];
+
+  // The capture is decided one cycle early, so that the enable of these
+  // 120 registers comes straight from a register
+  logic capture;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture <= 1'b0;
+    end else begin
+      capture <= running && !odd && slot == 11'd7;
+    end
+  end
 
   // Entries 0 and 1 set the start of the residual recursion. Every pass
   // writes them before the solve reads them, so they carry no reset.
   always_ff @(posedge clk) begin
-    if (running && odd && slot == 11'd7) begin
+    if (capture) begin
       first_power[0] <= power_2[5];
       first_power[1] <= power_3[4];
       first_power[2] <= power_4[2];
@@ -262,39 +272,42 @@ module dcr_irls_pass (
   logic [2:0]         weight;
   logic [2:0]         weight_1;
   logic [2:0]         weight_2;
-  logic [2:0]         weight_3;
   logic [2:0]         new_weight;
   logic               residual_large;
   logic [20:0]        residual_low;
-  logic [17:0]        deviation_abs;
 
   // |r| saturated at 21 bits, without a full-width negation
   assign residual_large = residual[48] ? !((&residual[48:21]) && (|residual[20:0])) : (|residual[48:21]);
   assign residual_low   = residual[48] ? 21'(-residual[20:0]) : residual[20:0];
-  assign deviation_abs  = deviation_0[17] ? 18'(-deviation_0) : 18'(deviation_0);
 
-  always_comb begin
-    if (!entry_valid(slot, count, 10)) begin
-      new_weight = 3'd0;
-    end else if (!weighted || magnitude <= 21'(threshold)) begin
-      new_weight = 3'd4;
-    end else if (magnitude <= (21'(threshold) << 1)) begin
-      new_weight = 3'd2;
-    end else if (magnitude <= (21'(threshold) << 2)) begin
-      new_weight = 3'd1;
-    end else begin
-      new_weight = 3'd0;
+  // The limits c, 2c and 4c are nested, so each weight bit needs one test
+  logic within_1;
+  logic within_2;
+  logic within_4;
+
+  assign within_1   = !weighted || magnitude <= 21'(threshold);
+  assign within_2   = !weighted || magnitude <= (21'(threshold) << 1);
+  assign within_4   = !weighted || magnitude <= (21'(threshold) << 2);
+  assign new_weight = {present[10] && within_1,
+                       present[10] && !within_1 && within_2,
+                       present[10] && !within_2 && within_4};
+
+  // The residual and its magnitude are masked by present like the lines
+  always_ff @(posedge clk) begin
+    if (running) begin
+      if (!odd) begin
+        residual <= 49'(deviation_0) - 49'(estimate);
+      end else begin
+        magnitude <= residual_large ? 21'h1FFFFF : residual_low;
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      residual      <= '0;
-      magnitude     <= '0;
       weight        <= '0;
       weight_1      <= '0;
       weight_2      <= '0;
-      weight_3      <= '0;
       max_deviation <= '0;
       max_residual  <= '0;
       all_four      <= 1'b1;
@@ -302,22 +315,19 @@ module dcr_irls_pass (
       weight        <= '0;
       weight_1      <= '0;
       weight_2      <= '0;
-      weight_3      <= '0;
       max_deviation <= '0;
       max_residual  <= '0;
       all_four      <= 1'b1;
     end else if (running) begin
       if (!odd) begin
-        residual <= 49'(deviation_0) - 49'(estimate);
-        if (entry_valid(slot, count, 9) && deviation_abs > max_deviation) begin
-          max_deviation <= deviation_abs;
+        if (present[9] && deviation_size > max_deviation) begin
+          max_deviation <= deviation_size;
         end
 
         weight   <= new_weight;
         weight_1 <= weight;
         weight_2 <= weight_1;
-        weight_3 <= weight_2;
-        if (weighted && entry_valid(slot, count, 10)) begin
+        if (weighted && present[10]) begin
           if (magnitude > 21'h3FFFF) begin
             max_residual <= 18'h3FFFF;
           end else if (magnitude[17:0] > max_residual) begin
@@ -327,8 +337,6 @@ module dcr_irls_pass (
             all_four <= 1'b0;
           end
         end
-      end else begin
-        magnitude <= residual_large ? 21'h1FFFFF : residual_low;
       end
     end
   end
@@ -337,45 +345,123 @@ module dcr_irls_pass (
   // Moment accumulation
   // ==========================================================================
 
+  // A weight is one of 4, 2, 1 and 0, so each bit selects one shift
   function automatic logic [31:0] weighted_term(input logic [2:0] weight_value, input logic signed [19:0] value);
     logic signed [31:0] wide;
     wide = 32'(value);
-    case (weight_value)
-      3'd4:    return wide <<< 2;
-      3'd2:    return wide <<< 1;
-      3'd1:    return wide;
-      default: return '0;
-    endcase
+    return ({32{weight_value[2]}} & (wide <<< 2))
+         | ({32{weight_value[1]}} & (wide <<< 1))
+         | ({32{weight_value[0]}} & wide);
   endfunction
+
+  // Each sum adds a term in every cycle. The weights of its own phase are
+  // held in these registers for one cycle and are zero otherwise, so a sum
+  // keeps its value between its entries. They need no gate on running,
+  // because outside a pass every weight is zero.
+  logic [2:0] weight_odd;
+  logic [2:0] weight_1_odd;
+  logic [2:0] weight_3_odd;
+  logic [2:0] weight_even;
+  logic [2:0] weight_1_even;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gram  <= '0;
-      right <= '0;
+      weight_odd    <= '0;
+      weight_1_odd  <= '0;
+      weight_3_odd  <= '0;
+      weight_even   <= '0;
+      weight_1_even <= '0;
     end else if (start) begin
-      gram  <= '0;
-      right <= '0;
-    end else if (running) begin
-      if (odd) begin
-        gram[0]  <= gram[0]  + weighted_term(weight, 20'sh10000);
-        gram[1]  <= gram[1]  + weighted_term(weight, 20'(time_of(time_now, 10)));
-        gram[2]  <= gram[2]  + weighted_term(weight, 20'(power_2[8]));
-        gram[3]  <= gram[3]  + weighted_term(weight, 20'(power_3[7]));
-        gram[4]  <= gram[4]  + weighted_term(weight, 20'(power_4[5]));
-        gram[5]  <= gram[5]  + weighted_term(weight, 20'(power_5[4]));
-        gram[6]  <= gram[6]  + weighted_term(weight, 20'(power_6[2]));
-        gram[7]  <= gram[7]  + weighted_term(weight, 20'(power_7[1]));
-        gram[8]  <= gram[8]  + weighted_term(weight, unit_q[3]);
-        gram[10] <= gram[10] + weighted_term(weight_3, unit_q[4]);
-        right[0] <= right[0] + weighted_term(weight, 20'(deviation_1));
-        right[2] <= right[2] + weighted_term(weight, unit_q[5]);
-        right[4] <= right[4] + weighted_term(weight_1, unit_q[6]);
-      end else begin
-        gram[9]  <= gram[9]  + weighted_term(weight_1, unit_q[3]);
-        right[1] <= right[1] + weighted_term(weight, unit_q[4]);
-        right[3] <= right[3] + weighted_term(weight, unit_q[5]);
-        right[5] <= right[5] + weighted_term(weight_1, unit_q[6]);
+      weight_odd    <= '0;
+      weight_1_odd  <= '0;
+      weight_3_odd  <= '0;
+      weight_even   <= '0;
+      weight_1_even <= '0;
+    end else if (!odd) begin
+      weight_odd    <= new_weight;
+      weight_1_odd  <= weight;
+      weight_3_odd  <= weight_2;
+      weight_even   <= '0;
+      weight_1_even <= '0;
+    end else begin
+      weight_odd    <= '0;
+      weight_1_odd  <= '0;
+      weight_3_odd  <= '0;
+      weight_even   <= weight;
+      weight_1_even <= weight_1;
+    end
+  end
+
+  // Each sum is held as two halves, and the carry out of the 16-bit low
+  // half enters the high half one cycle later. Every sum takes a zero term
+  // in the cycles between its entries and after the pass, so the halves
+  // are whole again when the pass ends, before any reader.
+  //
+  // With |V| <= 1.025 x 2^16, at most 1,024 entries and weights up to 4,
+  // every G stays below 2^29 and every B below 2^30, so G is kept in 30
+  // bits and B in 31. The sums run modulo those widths.
+  logic [16:0][31:0] term;
+  logic [16:0][15:0] sum_low;
+  logic [16:0]       sum_carry;
+  logic [16:0][16:0] low_next;
+  logic [10:0][13:0] gram_high;
+  logic [5:0][14:0]  right_high;
+
+  assign term[0]  = weighted_term(weight_odd, 20'sh10000);
+  assign term[1]  = weighted_term(weight_odd, 20'(time_old));
+  assign term[2]  = weighted_term(weight_odd, 20'(power_2[8]));
+  assign term[3]  = weighted_term(weight_odd, 20'(power_3[7]));
+  assign term[4]  = weighted_term(weight_odd, 20'(power_4[5]));
+  assign term[5]  = weighted_term(weight_odd, 20'(power_5[4]));
+  assign term[6]  = weighted_term(weight_odd, 20'(power_6[2]));
+  assign term[7]  = weighted_term(weight_odd, 20'(power_7[1]));
+  assign term[8]  = weighted_term(weight_odd, unit_q[3]);
+  assign term[9]  = weighted_term(weight_1_even, unit_q[3]);
+  assign term[10] = weighted_term(weight_3_odd, unit_q[4]);
+  assign term[11] = weighted_term(weight_odd, 20'(deviation_1));
+  assign term[12] = weighted_term(weight_even, unit_q[4]);
+  assign term[13] = weighted_term(weight_odd, unit_q[5]);
+  assign term[14] = weighted_term(weight_even, unit_q[5]);
+  assign term[15] = weighted_term(weight_1_odd, unit_q[6]);
+  assign term[16] = weighted_term(weight_1_even, unit_q[6]);
+
+  always_comb begin
+    for (int m = 0; m < 17; m++) begin
+      low_next[m] = {1'b0, sum_low[m]} + {1'b0, term[m][15:0]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_low    <= '0;
+      sum_carry  <= '0;
+      gram_high  <= '0;
+      right_high <= '0;
+    end else if (start) begin
+      sum_low    <= '0;
+      sum_carry  <= '0;
+      gram_high  <= '0;
+      right_high <= '0;
+    end else begin
+      for (int m = 0; m < 17; m++) begin
+        sum_low[m]   <= low_next[m][15:0];
+        sum_carry[m] <= low_next[m][16];
       end
+      for (int m = 0; m < 11; m++) begin
+        gram_high[m] <= gram_high[m] + term[m][29:16] + 14'(sum_carry[m]);
+      end
+      for (int i = 0; i < 6; i++) begin
+        right_high[i] <= right_high[i] + term[11 + i][30:16] + 15'(sum_carry[11 + i]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 11; m++) begin
+      gram[m] = 32'(signed'({gram_high[m], sum_low[m]}));
+    end
+    for (int i = 0; i < 6; i++) begin
+      right[i] = 32'(signed'({right_high[i], sum_low[11 + i]}));
     end
   end
 
