@@ -39,7 +39,7 @@ SRAM_LIBS     := $(foreach m,$(SRAM_MACROS),$(VIEWS_DIR)/$(m)_TT_1p8V_25C.lib)
 STAGE          = mkdir -p $(FLOW_DIR)/logs && /usr/bin/time -f "$(1) %e s %M kB" -a -o $(FLOW_DIR)/logs/runtime.txt
 
 .PHONY: all ci ci-bench ci-flow ci-early ci-floorplan views synth floorplan macros pins pdn \
-        gplace scan place report clean-flow
+        gplace plan scan place report clean-flow cts groute route final gds handoff signoff own-checks
 
 all: place report
 
@@ -106,7 +106,7 @@ scan:      $(FLOW_DIR)/3_2_scan.odb
 place:     $(FLOW_DIR)/3_3_place.odb
 
 $(FLOW_DIR)/3_1_gplace.odb:    $(FLOW_DIR)/2_4_pdn.odb $(SCRIPTS)/gplace.tcl
-$(FLOW_DIR)/3_2_scan.odb:      $(FLOW_DIR)/3_1_gplace.odb $(SCRIPTS)/scan.tcl
+$(FLOW_DIR)/3_2_scan.odb:      $(FLOW_DIR)/3_1_gplace.odb $(FLOW_DIR)/skew_plan.json $(SCRIPTS)/scan.tcl
 $(FLOW_DIR)/3_3_place.odb:     $(FLOW_DIR)/3_2_scan.odb $(SCRIPTS)/place.tcl
 
 # Every stage script shares the settings and the constraints
@@ -124,6 +124,153 @@ $(FLOW_DIR)/3_%.odb: $(STAGE_SCRIPTS)
 	test -f $@
 
 # ------------------------------------------------------------------
+# Skew plan
+# ------------------------------------------------------------------
+
+# Paths between the candidate groups after global placement, then the
+# Bellman-Ford solve, its own check, and the plan document
+plan: $(FLOW_DIR)/skew_plan.json
+
+$(FLOW_DIR)/skew_paths.tsv: $(FLOW_DIR)/3_1_gplace.odb scripts/skew_paths.tcl $(STAGE_SCRIPTS)
+	$(call STAGE,skew_paths) env ODB=$< SKEW_DIR=$(FLOW_DIR) $(OPENROAD) scripts/skew_paths.tcl 2>&1 | tee $(FLOW_DIR)/logs/skew_paths.log
+	test -s $(FLOW_DIR)/skew_members.tsv
+
+$(FLOW_DIR)/skew_plan.json: $(FLOW_DIR)/skew_paths.tsv scripts/skew_plan.py
+	python3 scripts/skew_plan.py solve $< $(FLOW_DIR)/skew_members.tsv --plan $@.tmp \
+	    --doc $(FLOW_DIR)/skew_plan.rst --source 3_1_gplace.odb 2>&1 | tee $(FLOW_DIR)/logs/skew_plan.log
+	python3 scripts/skew_plan.py check $< $@.tmp 2>&1 | tee -a $(FLOW_DIR)/logs/skew_plan.log
+	mv $@.tmp $@
+
+# ------------------------------------------------------------------
+# Clock tree and routing
+# ------------------------------------------------------------------
+
+cts:       $(FLOW_DIR)/4_1_cts.odb
+groute:    $(FLOW_DIR)/5_1_groute.odb
+route:     $(FLOW_DIR)/5_2_route.odb
+
+# The skew plan comes from the planner after global placement
+$(FLOW_DIR)/4_1_cts.odb:       $(FLOW_DIR)/3_3_place.odb $(FLOW_DIR)/skew_plan.json $(SCRIPTS)/cts.tcl
+$(FLOW_DIR)/5_1_groute.odb:    $(FLOW_DIR)/4_1_cts.odb $(SCRIPTS)/groute.tcl
+$(FLOW_DIR)/5_2_route.odb:     $(FLOW_DIR)/5_1_groute.odb $(SCRIPTS)/route.tcl
+
+$(FLOW_DIR)/4_%.odb: $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
+	$(RUN_STAGE)
+	test -f $@
+
+$(FLOW_DIR)/5_%.odb: $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
+	$(RUN_STAGE)
+	test -f $@
+
+# ------------------------------------------------------------------
+# Final database and GDS
+# ------------------------------------------------------------------
+
+final:     $(FLOW_DIR)/6_final.odb
+gds:       $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_2_route.odb $(SCRIPTS)/final.tcl $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
+	$(call STAGE,6_final) $(OPENROAD) $(SCRIPTS)/final.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final.log
+	for file in 6_final.def 6_final.v 6_final_ss.spef 6_final_ff.spef; do test -s $(FLOW_DIR)/$$file; done
+
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final_ss.spef $(FLOW_DIR)/6_final_ff.spef: $(FLOW_DIR)/6_final.odb
+
+# KLayout resolves the LEF paths of a .lyt from the DEF's folder, and a
+# GDS streamed with paths that miss loses its vias with warnings only.
+# The run-time copy lists them relative to FLOW_DIR, beside the DEF.
+KIT_GDS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+                 $(foreach m,$(SRAM_MACROS),$(SRAM_KIT)/gds/$(m).gds)
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/sky130hd
+
+$(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(SRAM_LEFS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --reference-dir $(FLOW_DIR) --use-relative-paths \
+	    --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
+	test "$$(grep -c '<lef-files>' $@)" -eq 4
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/klayout.lyt $(KIT_GDS)
+	cd $(FLOW_DIR) && $(call STAGE,6_gds) klayout -zz -rd design_name=bolsena_dcr \
+	    -rd in_def=6_final.def -rd in_files="$(KIT_GDS)" -rd seal_file="" \
+	    -rd out_file=6_final.gds.tmp -rd tech_file=klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee logs/6_gds.log
+	! grep -E '^\[ERROR\]|Warning.*(via|VIA)' $(FLOW_DIR)/logs/6_gds.log
+	mv $@.tmp $@
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+HANDOFF_DIR   ?= $(PROJECT_ROOT)/build/handoff
+export HANDOFF_DIR
+
+handoff: $(HANDOFF_DIR)/bolsena_dcr.gds $(HANDOFF_DIR)/bolsena_dcr.lef $(HANDOFF_DIR)/bolsena_dcr.v \
+         $(HANDOFF_DIR)/bolsena_dcr_ss_100C_1v60.lib $(HANDOFF_DIR)/bolsena_dcr_ff_n40C_1v95.lib \
+         $(HANDOFF_DIR)/bolsena_dcr_max.spef $(HANDOFF_DIR)/bolsena_dcr_min.spef \
+         $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc $(HANDOFF_DIR)/skew_plan.json
+
+$(HANDOFF_DIR)/bolsena_dcr.gds: $(FLOW_DIR)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/bolsena_dcr.v: $(FLOW_DIR)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/%.sdc: flow/sdc/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/skew_plan.json: $(FLOW_DIR)/skew_plan.json
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/bolsena_dcr.lef: $(FLOW_DIR)/6_final.odb $(SCRIPTS)/views.tcl
+	mkdir -p $(@D)
+	VIEW=lef $(OPENROAD) $(SCRIPTS)/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/view_lef.log
+	test -s $@
+
+# Each Liberty view is written in a session of its own corner: with
+# both loaded, the fast view gets the slow clock-to-output.
+$(HANDOFF_DIR)/bolsena_dcr_%.lib: $(FLOW_DIR)/6_final.odb $(SCRIPTS)/views.tcl $(SDC)
+	mkdir -p $(@D)
+	VIEW=lib CORNER=$* $(OPENROAD) $(SCRIPTS)/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/view_lib_$*.log
+	test -s $@
+
+# Maximum RC with the slow corner, minimum with the fast one
+$(HANDOFF_DIR)/bolsena_dcr_max.spef: $(FLOW_DIR)/6_final_ss.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/bolsena_dcr_min.spef: $(FLOW_DIR)/6_final_ff.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+# Feed points of the drop analysis, compared with the committed copy
+$(FLOW_DIR)/power_sources.toml: $(FLOW_DIR)/6_final.odb $(SCRIPTS)/power_sources.tcl
+	$(OPENROAD) $(SCRIPTS)/power_sources.tcl 2>&1 | tee $(FLOW_DIR)/logs/power_sources.log
+	test -s $@
+
+# From a clean checkout: every stage to GDS, the hand-off views, the
+# sign-off command on the whole configuration, then the project's own
+# scripts for the targets that the command does not measure. Each of
+# those is a make target named in OWN_CHECKS.
+OWN_CHECKS    ?=
+
+signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/power_sources.toml handoff
+	status=0; \
+	signoff run $(SIGNOFF_CFG) --out build/signoff/bolsena_dcr 2>&1 | tee $(FLOW_DIR)/logs/signoff.log || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	test -n "$(OWN_CHECKS)" || { echo "own-checks: OWN_CHECKS lists no script"; exit 1; }
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || exit 1; done
+
+# ------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------
 
@@ -138,7 +285,9 @@ $(FLOW_DIR)/reports/placed.rpt: $(FLOW_DIR)/3_3_place.odb scripts/report_placed.
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: ci-bench ci-flow ci-early ci-floorplan
+# The bench and mutants run beside the flow, which takes 8 threads
+ci:
+	$(MAKE) --no-print-directory -k -j3 ci-bench ci-flow ci-early ci-floorplan
 
 ci-bench:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants -j 4 --out build/signoff/ci-bench

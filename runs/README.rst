@@ -75,3 +75,33 @@ reach.
      - -
      - 102,953
      - 1,004,050
+   * - r005
+     - e9aa62a
+     - placement, wirelength-driven with setup repair
+     - -3.481
+     - -2,235.8
+     - +0.081
+     - -
+     - -
+     - 104,675
+     - 1,042,695
+   * - r006 ABC buffers kept
+     - 9b92887
+     - placement
+     - -2.115
+     - -974.7
+     - +0.087
+     - -
+     - -
+     - 99,054
+     - 1,022,935
+   * - r006 ABC buffers removed
+     - 9b92887
+     - placement
+     - -1.591
+     - -60.2
+     - +0.082
+     - -
+     - -
+     - 92,967
+     - 1,014,684

@@ -358,10 +358,17 @@ for index in range(CHAINS_SMP + CHAINS_RING):
     port = block.findBTerm(f"scan_in[{index}]")
     net = port.getNet() if port else None
     chain = []
+    lockups = 0
     while net is not None:
-        loads = [term for term in through_buffers(net) if term.getMTerm().getName() == "SCD"]
+        loads = [term for term in through_buffers(net) if term.getMTerm().getName() == "SCD"
+                 or (term.getMTerm().getName() == "D" and term.getInst().getName().startswith("scan_lockup_"))]
         if len(loads) != 1:
             break
+        # A lockup latch passes the chain on from D to Q
+        if loads[0].getMTerm().getName() == "D":
+            lockups += 1
+            net = loads[0].getInst().findITerm("Q").getNet()
+            continue
         flop = loads[0].getInst()
         if flop.getName() in on_chain:
             fail(f"chain {index} loops at {flop.getName()}")
@@ -383,7 +390,7 @@ for index in range(CHAINS_SMP + CHAINS_RING):
         if len(loads) == 1 and loads[0].getMTerm().getName() == "D" and not others:
             fail(f"chain {index} ends on {last.getName()}, which feeds one flop alone like a synchronizer stage")
     lengths.append(len(chain))
-    note(f"chain {index} clk_{domain:4s} {len(chain):6d} flops")
+    note(f"chain {index} clk_{domain:4s} {len(chain):6d} flops, {lockups} lockups")
 
 if len(on_chain) != len(scan_flops):
     fail(f"{len(scan_flops) - len(on_chain)} of {len(scan_flops)} scan flops are on no chain")

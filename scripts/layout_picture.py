@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # layout_picture.py : PNG of a placed or routed DEF
 # ----------------------------------------------------------------------------
-# PICTURE_DEF=X.def PICTURE_OUT=X.png PICTURE_LEFS=A.lef,B.lef klayout -zz -r scripts/layout_picture.py
+# PICTURE_DEF=X.def PICTURE_OUT=X.png PICTURE_LEFS=A.lef,B.lef [PICTURE_HIDE=met5,via4] klayout -zz -r scripts/layout_picture.py
 import os
 
 import pya
@@ -24,6 +24,17 @@ view = pya.LayoutView()
 view.load_layout(definition, options, True)
 if layers:
     view.load_layer_props(layers)
+# Layers to hide, such as the upper grid, which covers the cells
+hidden = [name for name in os.environ.get("PICTURE_HIDE", "").split(",") if name]
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    label = f"{properties.name} {properties.source}"
+    if any(name in label for name in hidden):
+        properties.visible = False
+        view.set_layer_properties(layer, properties)
+    layer.next()
+
 view.max_hier()
 view.zoom_fit()
 view.set_config("background-color", "#ffffff")

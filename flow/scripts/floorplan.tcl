@@ -48,6 +48,17 @@ initialize_floorplan -site unithd \
 source $platform_dir/make_tracks.tcl
 
 # ==================================================================
+# ABC buffers
+# ==================================================================
+
+# ABC fans a net out through chains of buffers in series, each driving
+# ten loads, up to eight deep on the CORDIC and CIC operand nets, which
+# repair at placement does not undo (run r006). They are removed before
+# placement, and the placement stage buffers by location instead. The
+# outline above still counts them, as the synthesized area.
+remove_buffers
+
+# ==================================================================
 # Scan flops
 # ==================================================================
 

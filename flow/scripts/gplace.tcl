@@ -156,6 +156,15 @@ if {[info exists ::env(GPL_TIMING_DRIVEN)] && $::env(GPL_TIMING_DRIVEN)} {
     global_placement -density $place_density
 }
 
+# ==================================================================
+# Electrical repair
+# ==================================================================
+
+# Long nets are buffered by location here, so that the skew planner
+# reads realistic paths from this database.
+estimate_parasitics -placement
+repair_design
+
 # Cells added by repair join the supply nets
 global_connect
 

@@ -15,6 +15,10 @@ estimate_parasitics -placement
 
 repair_design
 
+# Setup at ss with the clocks still ideal. The cap keeps room for the
+# tree, hold buffers and legalization.
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+
 # ==================================================================
 # Detailed placement
 # ==================================================================

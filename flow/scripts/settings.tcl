@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# settings.tcl : floorplan, placement and scan settings by stage
+# settings.tcl : flow settings by stage
 # ------------------------------------------------------------------
 
 # ==================================================================
@@ -29,7 +29,7 @@ set macro_grid_offset    0.8
 # Instance patterns and orientations, west to east in each row.
 # Each macro turns its port 0 edge to the logic band and its left-edge
 # pins (clock, control, upper address) to a channel.
-set macro_rows {
+set macro_rows           {
     north {
         {*u_table_ram/u_macro   MY}
         {*u_hist_ram0/u_macro   R0}
@@ -74,6 +74,10 @@ set fanout_buffer        sky130_fd_sc_hd__buf_4
 set dont_use_cells       {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
 set tap_distance         14
 
+# Setup repair in placement and after the tree
+set repair_utilization   70
+set setup_margin         0.0
+
 # ==================================================================
 # Scan
 # ==================================================================
@@ -81,3 +85,58 @@ set tap_distance         14
 set scan_chains_smp      7
 set scan_chains_ring     1
 set scan_balance         0.10
+
+# ==================================================================
+# Clock tree
+# ==================================================================
+
+set min_clock_layer      met3
+set clock_pin_names      {CLK GATE GATE_N clk0}
+set clock_buffers        {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer    sky130_fd_sc_hd__clkbuf_16
+set clock_trunk_buffer   sky130_fd_sc_hd__clkbuf_16
+set clock_tap_buffer     sky130_fd_sc_hd__clkbuf_8
+
+# At ss a clkbuf_16 takes 0.65 ns over 1,200 um of met3 and 0.45 ns
+# over 600 um, so long trunk segments are the faster ones.
+set trunk_spacing        1200.0
+set sink_cluster_size    40
+set cluster_diameter     120
+set tap_cluster_size     16
+
+# Skew groups, with delay cells from coarse to fine. At ss a clkdlybuf4s50
+# stage adds about 1.2 ns and a clkbuf_4 about 0.2 ns, so a group lands
+# within 0.1 ns of its target.
+set clock_delay_cells    {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_4}
+set skew_offset_limit    2.0
+set arrival_tolerance    0.15
+set delay_stage_limit    12
+
+# Insertion limits of early groups at ss, ns
+set tap_insertion_limit  {chirp_launch 2.1}
+
+# Hold repair. The average placed cell is about the size of a hold
+# buffer, so the count limit stands for the 8% area budget.
+set hold_margin          0.1
+set hold_buffer_percent  8
+
+# ==================================================================
+# Global route
+# ==================================================================
+
+set groute_adjustments   {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set groute_iterations    50
+set antenna_diode        sky130_fd_sc_hd__diode_2
+set antenna_iterations   5
+set antenna_ratio_margin 30
+
+# ==================================================================
+# Detailed route and fill
+# ==================================================================
+
+set antenna_route_rounds 3
+set fill_cells           {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Extraction rules of the kit, about 11% either side of nominal
+set rcx_rules_max        $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rcx_rules_min        $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre

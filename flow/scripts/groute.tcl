@@ -1,0 +1,84 @@
+# ------------------------------------------------------------------
+# groute.tcl : global route, antennas and repair on its parasitics
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+
+set ::clock_tree_built 1
+load_stage 4_1_cts.odb
+
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+file mkdir $flow_dir/reports
+
+# ==================================================================
+# Capacity
+# ==================================================================
+
+# met1 and met2 lose much of their capacity to pin access and the
+# rails, so their global capacity is cut to match, which lets detailed
+# routing converge sooner. The cuts are set here, after placement,
+# because the placer would inflate cells for them.
+foreach {layer adjustment} $groute_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ==================================================================
+# Global route
+# ==================================================================
+
+pin_access
+global_route -congestion_iterations $groute_iterations \
+    -congestion_report_file $flow_dir/reports/5_1_congestion_first.rpt -verbose
+
+# ==================================================================
+# Repair on global-route parasitics
+# ==================================================================
+
+estimate_parasitics -global_routing
+repair_design -max_utilization $repair_utilization
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+    -max_utilization $repair_utilization
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# ==================================================================
+# Antennas
+# ==================================================================
+
+# The margin makes the repair protect nets that the router lengthens
+# later, which check_antennas alone would pass here.
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+global_connect
+
+# ==================================================================
+# Final global route
+# ==================================================================
+
+# The incremental routes after repair can leave tiles over capacity.
+# The design is routed again from scratch, and this route stops the
+# stage if overflow remains.
+global_route -congestion_iterations $groute_iterations \
+    -congestion_report_file $flow_dir/reports/5_1_congestion.rpt -verbose
+check_antennas -report_file $flow_dir/reports/5_1_antennas.rpt
+
+# ==================================================================
+# Report
+# ==================================================================
+
+estimate_parasitics -global_routing
+set report_stage 5_1_groute
+source [file join [file dirname [info script]] stage_report.tcl]
+
+save_stage 5_1_groute.odb
