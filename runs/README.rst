@@ -105,3 +105,13 @@ reach.
      - -
      - 92,967
      - 1,014,684
+   * - r006 estimator re-pipelined
+     - ad61d8b
+     - placement
+     - -0.068
+     - -0.9
+     - +0.084
+     - -
+     - -
+     - 83,766
+     - 967,259

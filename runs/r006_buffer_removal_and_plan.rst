@@ -63,6 +63,32 @@ kept two groups: chirp_launch at -1.400 ns (ss) for pin timing and
 ramp_capture at -0.753 ns, which raises the worst ramp-start fan-out path
 to -1.529 ns before setup repair.
 
+With the re-pipelined estimator (commit ad61d8b, 80,175 synthesized
+cells) and repair_design moved to the end of global placement, the same
+flow gave the figures below. The planner then read -0.777 ns at zero
+offsets and +0.216 ns with its plan, and kept chirp_launch at -1.400 ns,
+ramp_capture at -1.045 ns and history_read at -0.187 ns (ss).
+
+===============================  ====================
+Figure                           Commit ad61d8b
+===============================  ====================
+Placed cells, no taps            83,766
+Buffers after repair             3,476
+Cell area                        967,259 um2
+Utilization                      48.4%
+Setup WNS at ss                  -0.068 ns
+Setup TNS at ss                  -0.883 ns
+Failing endpoints                27
+Hold WNS at ff                   +0.084 ns
+Global placement with repair     375 s
+Placement stage                  134 s
+===============================  ====================
+
+The 27 endpoints left are 26 in the estimator (from its state register
+into coefficient and total registers, worst -0.068 ns) and one in the
+CORDIC input (-0.064 ns). Placed slack is inside the specification's
+0.6 ns bound with ideal clocks, so the clock tree is next.
+
 4. Notes
 ========
 
