@@ -334,6 +334,23 @@ foreach iterm $loads {
 }
 
 # ==================================================================
+# Clock gates
+# ==================================================================
+
+# Each gate moves to the centroid of its registers, so that its tree
+# starts where the register tree does. Left where placement put them,
+# the estimator and FIR gates sat up to 540 um off their registers, and
+# the builder delayed the whole register tree by 0.9 ns to match.
+foreach inst [$block getInsts] {
+    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+        set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
+        lassign [centroid $sinks] gate_x gate_y
+        $inst setLocation [um $gate_x] [um $gate_y]
+        puts [format "Gate %-24s to (%.0f, %.0f) for %d registers" [$inst getName] $gate_x $gate_y [llength $sinks]]
+    }
+}
+
+# ==================================================================
 # Main trees
 # ==================================================================
 
@@ -410,6 +427,30 @@ dict for {name net} $early_nets {
     }
     odb::dbNet_destroy $net
     puts "Early tree $name: [llength $sinks] sinks on $index leaves"
+}
+
+# ==================================================================
+# Lockup latches
+# ==================================================================
+
+# Each lockup takes the clock of the register that launches into it, so
+# that it holds the bit until that register's own falling edge. The
+# builder hung them on the register tree like any other sink.
+foreach inst [$block getInsts] {
+    if {![string match scan_lockup_* [$inst getName]]} {
+        continue
+    }
+    set launcher [[[$inst findITerm D] getNet] getFirstOutput]
+    while {$launcher ne "NULL" && [is_buffer [$launcher getInst]]} {
+        set launcher [[[[$launcher getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$launcher eq "NULL" || ![is_register [$launcher getInst]]} {
+        error "lockup [$inst getName] is not driven by a register"
+    }
+    set gate [$inst findITerm GATE_N]
+    $gate disconnect
+    $gate connect [[clock_iterm [$launcher getInst]] getNet]
+    puts "[$inst getName] on [[$gate getNet] getName]"
 }
 
 set_propagated_clock [all_clocks]
@@ -535,6 +576,7 @@ repair_design -max_utilization $repair_utilization
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
     -max_utilization $repair_utilization
+mend_hold $hold_delay_cell $hold_margin $hold_setup_cost $hold_mend_rounds
 
 detailed_placement
 optimize_mirroring

@@ -65,3 +65,43 @@ proc um {value} {
 proc dbu {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
+
+# Hold endpoints that repair_timing leaves (RSZ-0064) each get a delay
+# cell on the endpoint pin, one a round, where setup slack allows it.
+# The names follow repair_timing's, so that they count as hold buffers.
+proc mend_hold {cell margin setup_cost rounds {parasitics placement}} {
+    set added 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set pins {}
+        foreach pin [all_registers -data_pins] {
+            set hold [get_property $pin slack_min]
+            if {$hold eq "" || $hold >= $margin} {
+                continue
+            }
+            # A delay ahead of a transparent lockup passes on to the
+            # shift path behind it, which the latch's own check misses
+            set name  [get_full_name $pin]
+            if {[string match scan_lockup_* $name]} {
+                continue
+            }
+            set setup [get_property $pin slack_max]
+            if {$setup ne "" && $setup < $setup_cost} {
+                puts [format "mend_hold: %s left, setup slack %.3f ns" $name $setup]
+                continue
+            }
+            lappend pins $pin
+        }
+        if {![llength $pins]} {
+            break
+        }
+        foreach pin $pins {
+            incr added
+            insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+                -buffer_name hold[expr {900000 + $added}] -net_name hold_net[expr {900000 + $added}]
+        }
+        estimate_parasitics -$parasitics
+        puts [format "mend_hold: round %d, %d delay cells, hold WNS %.3f ns" $round [llength $pins] \
+                  [expr {[sta::worst_slack_cmd min] * 1e9}]]
+    }
+    return $added
+}

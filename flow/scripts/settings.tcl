@@ -100,8 +100,10 @@ set clock_tap_buffer     sky130_fd_sc_hd__clkbuf_8
 # At ss a clkbuf_16 takes 0.65 ns over 1,200 um of met3 and 0.45 ns
 # over 600 um, so long trunk segments are the faster ones.
 set trunk_spacing        1200.0
-set sink_cluster_size    40
-set cluster_diameter     120
+# Clusters of 80 registers take one level off the register tree, where
+# each level costs about 0.4 ns at ss.
+set sink_cluster_size    80
+set cluster_diameter     200
 set tap_cluster_size     16
 
 # Skew groups, with delay cells from coarse to fine. At ss a clkdlybuf4s50
@@ -119,6 +121,13 @@ set tap_insertion_limit  {chirp_launch 2.1}
 # buffer, so the count limit stands for the 8% area budget.
 set hold_margin          0.1
 set hold_buffer_percent  8
+
+# Delay cells for the endpoints that repair leaves. One costs about
+# 1.05 ns at ss, and the chirp_launch group launches up to 3.2 ns ahead
+# of nominal at ss, so up to four rounds are allowed.
+set hold_delay_cell      sky130_fd_sc_hd__dlygate4sd3_1
+set hold_setup_cost      1.3
+set hold_mend_rounds     4
 
 # ==================================================================
 # Global route

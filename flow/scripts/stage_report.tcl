@@ -126,7 +126,10 @@ set nominal {}
 set ring    {}
 foreach pin [sta::all_registers -clock_pins] {
     set cell [[[$pin instance] cell] name]
-    if {$cell in $sram_masters || [string match *dlclkp* $cell] || $pin in $scheduled} {
+    # Lockups follow their launching registers, not the nominal tree
+    set name [get_full_name [$pin instance]]
+    if {$cell in $sram_masters || [string match *dlclkp* $cell] || $pin in $scheduled
+        || [string match scan_lockup_* $name]} {
         continue
     }
     set corners [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
