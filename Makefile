@@ -38,8 +38,9 @@ SRAM_LIBS     := $(foreach m,$(SRAM_MACROS),$(VIEWS_DIR)/$(m)_TT_1p8V_25C.lib)
 # Each stage adds its run time and peak memory to logs/runtime.txt
 STAGE          = mkdir -p $(FLOW_DIR)/logs && /usr/bin/time -f "$(1) %e s %M kB" -a -o $(FLOW_DIR)/logs/runtime.txt
 
-.PHONY: all ci ci-bench ci-flow ci-early ci-floorplan views synth floorplan macros pins pdn \
-        gplace plan scan place report clean-flow cts groute route final gds handoff signoff own-checks
+.PHONY: all ci ci-bench ci-coverage ci-flow ci-early ci-floorplan views synth floorplan macros pins pdn \
+        gplace plan scan place report clean-flow cts groute route final gds handoff signoff own-checks \
+        check-clock-cts check-clock-route check-scan-shift check-fourstate check-floorplan
 
 all: place report
 
@@ -258,7 +259,31 @@ $(FLOW_DIR)/power_sources.toml: $(FLOW_DIR)/6_final.odb $(SCRIPTS)/power_sources
 # sign-off command on the whole configuration, then the project's own
 # scripts for the targets that the command does not measure. Each of
 # those is a make target named in OWN_CHECKS.
-OWN_CHECKS    ?=
+OWN_CHECKS    ?= check-clock-cts check-clock-route check-scan-shift check-fourstate check-floorplan
+
+# Nominal insertion, spread, group offsets against the plan, port
+# registers against the mean, hold-buffer share and utilization: after
+# the tree on placement parasitics, after routing on the extracted ones
+check-clock-cts: $(FLOW_DIR)/4_1_cts.odb $(FLOW_DIR)/skew_plan.json
+	ODB=$< PLAN=$(FLOW_DIR)/skew_plan.json REPORT=$(FLOW_DIR)/reports/clock_cts.rst \
+	    $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/clock_cts.log
+
+check-clock-route: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/skew_plan.json
+	ODB=$< PLAN=$(FLOW_DIR)/skew_plan.json REPORT=$(FLOW_DIR)/reports/clock_route.rst \
+	    SPEF_SS=$(FLOW_DIR)/6_final_ss.spef SPEF_FF=$(FLOW_DIR)/6_final_ff.spef \
+	    $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/clock_route.log
+
+# Shift through every chain of the final netlist
+check-scan-shift: $(FLOW_DIR)/6_final.v
+	scripts/scan_shift.sh $< $(FLOW_DIR)/scan_shift 2>&1 | tee $(FLOW_DIR)/logs/scan_shift.log
+
+# No control output unknown after reset, in four-state simulation
+check-fourstate: $(FLOW_DIR)/6_final.v
+	scripts/check_fourstate.sh $< $(FLOW_DIR)/fourstate 2>&1 | tee $(FLOW_DIR)/logs/fourstate.log
+
+# Floorplan, pins, macros, chains and routing layers of the final block
+check-floorplan: $(FLOW_DIR)/6_final.odb
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $< 2>&1 | tee $(FLOW_DIR)/logs/check_floorplan_final.log
 
 signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/power_sources.toml handoff
 	status=0; \
@@ -268,7 +293,11 @@ signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/power_sources.toml handoff
 
 own-checks:
 	test -n "$(OWN_CHECKS)" || { echo "own-checks: OWN_CHECKS lists no script"; exit 1; }
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || exit 1; done
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # ------------------------------------------------------------------
 # Reports
@@ -287,10 +316,14 @@ $(FLOW_DIR)/reports/placed.rpt: $(FLOW_DIR)/3_3_place.odb scripts/report_placed.
 
 # The bench and mutants run beside the flow, which takes 8 threads
 ci:
-	$(MAKE) --no-print-directory -k -j3 ci-bench ci-flow ci-early ci-floorplan
+	$(MAKE) --no-print-directory -k -j4 ci-bench ci-coverage ci-flow ci-early ci-floorplan
 
 ci-bench:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants -j 4 --out build/signoff/ci-bench
+
+# Line and branch coverage of the bench, from RTL freeze on
+ci-coverage:
+	signoff run $(SIGNOFF_CFG) --only coverage -j 2 --out build/signoff/ci-coverage
 
 # Through global placement, scan stitching and legalization, which the
 # supply check needs, with the flow's own checks
