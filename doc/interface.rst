@@ -187,8 +187,9 @@ Commit while the chirp writer is busy                     Sent after the current
 Two ring requests overlapping                             The later frame is discarded, no response
 Ring request while clk_smp is in reset                    Answered 0x03
 rst_smp_n during a ring access                            Answered 0x03, the write may be lost
-rst_ring_n during a ring access                           No response; a write not yet performed is
-                                                          dropped, one already performed stays
+rst_ring_n during a ring access                           No response; a write that clk_smp has not
+                                                          taken is dropped, one taken is performed,
+                                                          a COEF write once the loader frees the port
 Ramp start within 64 cycles of the previous               Ignored, RAMP_IGNORED + 1
 Frame ready with fewer than three credits                 Frame dropped whole, LINK_DROPS + 1,
                                                           flagged in the next header
