@@ -155,6 +155,15 @@ $(FLOW_DIR)/4_1_cts.odb:       $(FLOW_DIR)/3_3_place.odb $(FLOW_DIR)/skew_plan.j
 $(FLOW_DIR)/5_1_groute.odb:    $(FLOW_DIR)/4_1_cts.odb $(SCRIPTS)/groute.tcl
 $(FLOW_DIR)/5_2_route.odb:     $(FLOW_DIR)/5_1_groute.odb $(SCRIPTS)/route.tcl
 
+# Detailed routing takes most of the run and scales with threads. Its
+# result depends on the thread count, which is pinned here.
+ROUTE_CORES   ?= 12
+
+$(FLOW_DIR)/5_2_route.odb: $(STAGE_SCRIPTS)
+	$(call STAGE,5_2_route) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit $(SCRIPTS)/route.tcl \
+	    2>&1 | tee $(FLOW_DIR)/logs/5_2_route.log
+	test -f $@
+
 $(FLOW_DIR)/4_%.odb: $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
 	$(RUN_STAGE)
 	test -f $@

@@ -12,6 +12,19 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 file mkdir $flow_dir/reports
 
 # ==================================================================
+# Clock rules
+# ==================================================================
+
+# The tree builder gives its upper nets a non-default rule, and with it
+# global routing stopped on one of them with GRT-0183 (heap underflow)
+# during antenna repair. The nets are routed with the default rule.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
+# ==================================================================
 # Capacity
 # ==================================================================
 
