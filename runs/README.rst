@@ -115,3 +115,43 @@ reach.
      - -
      - 83,766
      - 967,259
+   * - r007 clock tree probes
+     - 92d1170
+     - clock tree, no repair
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r008 estimator mutant
+     - 92d1170
+     - bench and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r009 first full pass
+     - 7caa629
+     - global route
+     - -0.672
+     - -4.0
+     - +0.056
+     - 0
+     - -
+     - -
+     - 1,008,361
+   * - r010 mutant survivors
+     - 7caa629
+     - bench and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

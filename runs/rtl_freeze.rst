@@ -22,8 +22,8 @@ Output interval per channel    16 cycles                    CI on 92d1170
 Fit load, ramp start to last   12,195 cycles                CI on 92d1170
 Mutants                        both items pass, 26 of 30    CI on 92d1170
                                and 18 of 20 caught; six     and the mutant
-                               survivors, one shown         run of r008
-                               equivalent in r008
+                               survivors, argued            runs of r008
+                               equivalent in r008 and r010  and r010
 Line coverage                  99.80%                       coverage run on
                                                             92d1170
 Branch coverage                99.36%                       coverage run on
