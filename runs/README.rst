@@ -137,12 +137,12 @@ reach.
      - -
    * - r009 first full pass
      - 7caa629
-     - global route
+     - detailed route
      - -0.672
      - -4.0
      - +0.056
      - 0
-     - -
+     - 0
      - -
      - 1,008,361
    * - r010 mutant survivors

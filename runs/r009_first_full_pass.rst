@@ -93,3 +93,28 @@ Stage time                      589 s           2,242 s
 The setup miss after the tree is on the chirp output ports (chirp_wdata[18]
 -0.221 ns), whose registers are on the early tap at 2.0 to 2.2 ns against
 the 2.1 ns limit.
+
+4. Detailed route
+=================
+
+Detailed route ran on 12 threads and took 9,319 s with its antenna rounds.
+The first route went from 82,388 violations after its first iteration to
+none. Each antenna round then inserted diodes (1,194, 121 and 38) and
+routed again to no violations. After the third and last round the router
+reports no violations and check_antennas names three nets::
+
+    router violations                  0
+    antenna rounds                     3
+    nets with antenna violations       3
+
+    u_history/u_hist_ram3/net1899
+    u_irls/u_pass/unit_q[92]
+    u_coef_store/u_coef_ram/net427
+
+5. Not yet run
+==============
+
+The final database, the GDS, extraction, the post-route clock report, scan
+shift and four-state checks of the final netlist and the whole sign-off run
+have not been made from this routed database. Setup after routing is
+therefore known only from global route (-0.672 ns at ss).
