@@ -149,6 +149,7 @@ $(FLOW_DIR)/skew_plan.json: $(FLOW_DIR)/skew_paths.tsv scripts/skew_plan.py
 cts:       $(FLOW_DIR)/4_1_cts.odb
 groute:    $(FLOW_DIR)/5_1_groute.odb
 route:     $(FLOW_DIR)/5_2_route.odb
+eco:       $(FLOW_DIR)/5_3_eco.odb
 
 # The skew plan comes from the planner after global placement
 $(FLOW_DIR)/4_1_cts.odb:       $(FLOW_DIR)/3_3_place.odb $(FLOW_DIR)/skew_plan.json $(SCRIPTS)/cts.tcl
@@ -162,6 +163,13 @@ ROUTE_CORES   ?= 12
 $(FLOW_DIR)/5_2_route.odb: $(STAGE_SCRIPTS)
 	$(call STAGE,5_2_route) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit $(SCRIPTS)/route.tcl \
 	    2>&1 | tee $(FLOW_DIR)/logs/5_2_route.log
+	test -f $@
+
+# Clock offsets and timing repair on the routed database, which routes
+# its changes with the detailed router's thread count
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(SCRIPTS)/eco.tcl $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
+	$(call STAGE,5_3_eco) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit $(SCRIPTS)/eco.tcl \
+	    2>&1 | tee $(FLOW_DIR)/logs/5_3_eco.log
 	test -f $@
 
 $(FLOW_DIR)/4_%.odb: $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
@@ -179,7 +187,7 @@ $(FLOW_DIR)/5_%.odb: $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
 final:     $(FLOW_DIR)/6_final.odb
 gds:       $(FLOW_DIR)/6_final.gds
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_2_route.odb $(SCRIPTS)/final.tcl $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb $(SCRIPTS)/final.tcl $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
 	$(call STAGE,6_final) $(OPENROAD) $(SCRIPTS)/final.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final.log
 	for file in 6_final.def 6_final.v 6_final_ss.spef 6_final_ff.spef; do test -s $(FLOW_DIR)/$$file; done
 
@@ -196,15 +204,15 @@ $(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(SRAM_LEFS)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	    --reference-dir $(FLOW_DIR) --use-relative-paths \
 	    --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
-	test "$$(grep -c '<lef-files>' $@)" -eq 4
+	test "$$(grep -o '<lef-files>' $@ | wc -l)" -eq 4
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/klayout.lyt $(KIT_GDS)
 	cd $(FLOW_DIR) && $(call STAGE,6_gds) klayout -zz -rd design_name=bolsena_dcr \
 	    -rd in_def=6_final.def -rd in_files="$(KIT_GDS)" -rd seal_file="" \
-	    -rd out_file=6_final.gds.tmp -rd tech_file=klayout.lyt -rd layer_map="" \
+	    -rd out_file=6_final.tmp.gds -rd tech_file=klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee logs/6_gds.log
-	! grep -E '^\[ERROR\]|Warning.*(via|VIA)' $(FLOW_DIR)/logs/6_gds.log
-	mv $@.tmp $@
+	! grep -E 'ERROR|Warning.*(via|VIA)' $(FLOW_DIR)/logs/6_gds.log
+	mv $(FLOW_DIR)/6_final.tmp.gds $@
 
 # ------------------------------------------------------------------
 # Hand-off views

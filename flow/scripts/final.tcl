@@ -5,9 +5,10 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
-load_stage 5_2_route.odb
+load_stage 5_3_eco.odb
 
 set block [ord::get_db_block]
+separate_net_names
 
 # ==================================================================
 # Fill

@@ -69,6 +69,8 @@ proc dbu {value} {
 # Hold endpoints that repair_timing leaves (RSZ-0064) each get a delay
 # cell on the endpoint pin, one a round, where setup slack allows it.
 # The names follow repair_timing's, so that they count as hold buffers.
+# With parasitics none, the new nets are left unestimated (a routed
+# database, whose other nets keep their extracted parasitics).
 proc mend_hold {cell margin setup_cost rounds {parasitics placement}} {
     set added 0
     for {set round 0} {$round < $rounds} {incr round} {
@@ -99,9 +101,35 @@ proc mend_hold {cell margin setup_cost rounds {parasitics placement}} {
             insert_buffer -buffer_cell $cell -load_pins [list $pin] \
                 -buffer_name hold[expr {900000 + $added}] -net_name hold_net[expr {900000 + $added}]
         }
-        estimate_parasitics -$parasitics
+        if {$parasitics ne "none"} {
+            estimate_parasitics -$parasitics
+        }
         puts [format "mend_hold: round %d, %d delay cells, hold WNS %.3f ns" $round [llength $pins] \
                   [expr {[sta::worst_slack_cmd min] * 1e9}]]
     }
     return $added
+}
+
+# A net that shares its name with an instance makes the written netlist
+# illegal (a Verilog module has one name space for both) and leaves the
+# SPEF's internal nodes of that net unreadable. The clock stage and the
+# fan-out buffering name their nets after their drivers, so each such
+# net takes the suffix _net. Returns the number renamed.
+proc separate_net_names {} {
+    set block   [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] eq "NULL"} {
+            continue
+        }
+        set new ${name}_net
+        while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+            append new _
+        }
+        $net rename $new
+        incr renamed
+    }
+    puts "separate_net_names: $renamed nets renamed"
+    return $renamed
 }

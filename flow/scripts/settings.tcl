@@ -144,6 +144,13 @@ set antenna_ratio_margin 30
 # ==================================================================
 
 set antenna_route_rounds 3
+
+# Hold margin of the repair on the routed database, whose extracted
+# parasitics leave less to guess than the estimates of earlier stages
+set eco_hold_margin      0.05
+# A hold miss there is tens of ps, so the delay cell is the smallest one
+set eco_hold_cell        sky130_fd_sc_hd__dlygate4sd1_1
+set eco_hold_setup_cost  0.8
 set fill_cells           {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # Extraction rules of the kit, about 11% either side of nominal
