@@ -167,7 +167,8 @@ $(FLOW_DIR)/5_2_route.odb: $(STAGE_SCRIPTS)
 
 # Clock offsets and timing repair on the routed database, which routes
 # its changes with the detailed router's thread count
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(SCRIPTS)/eco.tcl $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco.tcl $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
+	$(call STAGE,5_3_eco_extract) $(OPENROAD) $(SCRIPTS)/eco_extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco_extract.log
 	$(call STAGE,5_3_eco) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit $(SCRIPTS)/eco.tcl \
 	    2>&1 | tee $(FLOW_DIR)/logs/5_3_eco.log
 	test -f $@
@@ -187,7 +188,12 @@ $(FLOW_DIR)/5_%.odb: $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
 final:     $(FLOW_DIR)/6_final.odb
 gds:       $(FLOW_DIR)/6_final.gds
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb $(SCRIPTS)/final.tcl $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
+# The final stage takes the routed database, or the ECO stage's with
+# FINAL_FROM = 5_3_eco
+FINAL_FROM    ?= 5_2_route
+export FINAL_FROM
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/$(FINAL_FROM).odb $(SCRIPTS)/final.tcl $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
 	$(call STAGE,6_final) $(OPENROAD) $(SCRIPTS)/final.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final.log
 	for file in 6_final.def 6_final.v 6_final_ss.spef 6_final_ff.spef; do test -s $(FLOW_DIR)/$$file; done
 
@@ -206,7 +212,8 @@ $(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(SRAM_LEFS)
 	    --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
 	test "$$(grep -o '<lef-files>' $@ | wc -l)" -eq 4
 
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/klayout.lyt $(KIT_GDS)
+# The DEF has no recipe of its own, so the database stands in for it
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/klayout.lyt $(KIT_GDS)
 	cd $(FLOW_DIR) && $(call STAGE,6_gds) klayout -zz -rd design_name=bolsena_dcr \
 	    -rd in_def=6_final.def -rd in_files="$(KIT_GDS)" -rd seal_file="" \
 	    -rd out_file=6_final.tmp.gds -rd tech_file=klayout.lyt -rd layer_map="" \

@@ -155,3 +155,13 @@ reach.
      - -
      - -
      - -
+   * - r011 final and sign-off
+     - 746c67e
+     - final, GDS, whole sign-off
+     - -1.233
+     - -28.5
+     - +0.072
+     - 0
+     - see r011
+     - -
+     - 1,011,747

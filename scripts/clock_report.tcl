@@ -222,8 +222,13 @@ foreach group [dict get $plan groups] {
 # ADC capture and FFT link registers stay near the mean arrival
 # that the port budgets count from
 set port_registers {}
+# Antenna diodes on the routed nets end paths as well, and are no
+# registers
 foreach pin [get_fanout -from [get_ports {adc_data[*] adc_valid fft_credit}] -endpoints_only -flat] {
-    lappend port_registers [name_of [get_cells -of_objects $pin]]
+    set cell [get_cells -of_objects $pin]
+    if {![string match *__diode_* [get_property [get_lib_cells -of_objects $cell] name]]} {
+        lappend port_registers [name_of $cell]
+    }
 }
 foreach pin [get_fanin -to [get_ports {fft_data[*] fft_valid}] -startpoints_only -flat] {
     if {![get_property $pin is_port]} {

@@ -3,38 +3,25 @@
 # ------------------------------------------------------------------
 
 # The clock stage sets the skew groups' delay stages and repairs timing
-# on placement parasitics. Extracted from the routed wires, the main
-# tree comes out faster than estimated (its long wires) while the taps,
-# whose wires are short, come out as estimated, so the groups move off
-# their plan. This stage measures the routed block on extracted
-# parasitics, brings each group back to its target with whole delay
-# stages, repairs setup and hold, and routes the changes.
+# on placement parasitics. This stage measures the routed block on the
+# parasitics extracted from its wires, brings any skew group that is off
+# its target back with whole delay stages, repairs setup and hold, and
+# routes the changes.
 
 source [file join [file dirname [info script]] load.tcl]
 package require json
 
 set ::clock_tree_built 1
-load_stage 5_2_route.odb
+load_stage 5_3_eco_in.odb
 
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 file mkdir $flow_dir/reports
-separate_net_names
 
-# Maximum RC for the slow corner, minimum for the fast one, as the
-# final stage extracts them
-proc extract_corners {tag} {
-    global flow_dir rcx_rules_max rcx_rules_min
-    foreach {corner rules} [list ss $rcx_rules_max ff $rcx_rules_min] {
-        extract_parasitics -ext_model_file $rules
-        write_spef $flow_dir/5_3_eco_${tag}_$corner.spef
-    }
-    foreach corner {ss ff} {
-        read_spef -corner $corner $flow_dir/5_3_eco_${tag}_$corner.spef
-    }
+# Parasitics extracted from this database by eco_extract.tcl
+foreach corner {ss ff} {
+    read_spef -corner $corner $flow_dir/5_3_eco_before_$corner.spef
 }
-
-extract_corners before
 set report_stage 5_3_eco_before
 source [file join [file dirname [info script]] stage_report.tcl]
 
@@ -293,12 +280,20 @@ set violations   [router_violations $drc_report]
 # Report
 # ==================================================================
 
-extract_corners after
-set report_stage 5_3_eco
-source [file join [file dirname [info script]] stage_report.tcl]
+# The database is saved before extraction, which rewrites the wires
+save_stage 5_3_eco.odb
+
 puts [format "%-34s %d" "nets routed again" $rerouted]
 puts [format "%-34s %d" "router violations" $violations]
 puts [format "%-34s %d" "antenna rounds" $round]
 puts [format "%-34s %d" "nets with antenna violations" $antenna_nets]
 
-save_stage 5_3_eco.odb
+foreach {corner rules} [list ss $rcx_rules_max ff $rcx_rules_min] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $flow_dir/5_3_eco_after_$corner.spef
+}
+foreach corner {ss ff} {
+    read_spef -corner $corner $flow_dir/5_3_eco_after_$corner.spef
+}
+set report_stage 5_3_eco
+source [file join [file dirname [info script]] stage_report.tcl]

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
-load_stage 5_3_eco.odb
+load_stage $::env(FINAL_FROM).odb
 
 set block [ord::get_db_block]
 separate_net_names

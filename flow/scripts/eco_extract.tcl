@@ -1,0 +1,22 @@
+# ------------------------------------------------------------------
+# eco_extract.tcl : routed database and its parasitics for the ECO
+# ------------------------------------------------------------------
+
+# Extraction rewrites the routed wires in the session (the router's
+# patches go), and a detailed route after it stopped on non-orthogonal
+# wires (DRT-1010). The ECO therefore starts from the database as saved
+# here, before extraction, and reads the parasitics written after it.
+
+source [file join [file dirname [info script]] load.tcl]
+
+set ::clock_tree_built 1
+load_stage 5_2_route.odb
+separate_net_names
+save_stage 5_3_eco_in.odb
+
+# Maximum RC for the slow corner, minimum for the fast one, as the
+# final stage extracts them
+foreach {corner rules} [list ss $rcx_rules_max ff $rcx_rules_min] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $flow_dir/5_3_eco_before_$corner.spef
+}
