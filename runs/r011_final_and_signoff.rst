@@ -75,10 +75,15 @@ endpoints) to -0.227 ns (2 endpoints, chirp_addr[4] the worst) on 62
 resized cells and 17 pin swaps; one delay cell was added for hold, and
 791 nets were to be routed again.
 
-The ECO's detailed route had not finished when this record was written
-(first iteration at 70% with 7,574 violations), so no figure of the
-routed ECO database stands here, and the final stage still takes the
-database of run r009.
+The ECO's detailed route then stopped in its first iteration, at 70%
+with 7,574 violations, on two pins without an access point::
+
+    [ERROR DRT-1231] Pin u_nco/shadow3\[3\]$_DFFE_PN0P_/RESET_B does not have access point
+    [ERROR DRT-1231] Pin u_nco/diff_sum\[423\]$_DFF_PN0_/RESET_B does not have access point
+
+No routed ECO database exists, so no figure of one stands here, and the
+final stage still takes the database of run r009. The stage is to
+destroy the wires of such nets as well and route again.
 
 4. Clock report after routing
 =============================
@@ -116,9 +121,15 @@ registers without a clock (42 false misses); it now leaves diodes out.
 ``make signoff`` on the final database (the sign-off command on the whole
 configuration, both modes, three corners)::
 
+    SIGNOFF FAIL bolsena_dcr (not signed off): 26 passed; failed:
+    antenna, slack, clocks, electrical, record
+
     PASS  lock, rebuilt, design, size, structure, bench, equiv, coverage,
           crossings, gatesim, grid, placement, macros, parasitics, power,
-          corners, mutants, exceptions, constrained, sdc
+          corners, mutants, exceptions, constrained, sdc, routing, rtl,
+          lvs, drc (4,802 s; density not checked), goals
+    ERROR record       runs/signoff.csv has no row: the run was made
+                       without --record
     FAIL  antenna      0 of 1    3 nets (as after detailed route)
     FAIL  electrical   8 of 19   slew 4,707 pins at ss (3.451 ns worst),
                                  capacitance 302 pins at ss, 114 ports
@@ -129,6 +140,10 @@ configuration, both modes, three corners)::
     FAIL  clocks       7 of 13   register clock slew 579 ps at tt against
                                  150 ps (14,175 pins), port skew 0.537 ns
                                  in func, clk_scan port skew 6.04 ns
+
+The run reported 143.5 mW and a drop of 0.34% on VPWR and on VGND
+(6.2 mV worst) with the feed points at the ends of the met5 straps; the
+run took about 80 minutes, most of it in DRC.
 
 The worst setup path at ss (func) ends in an and4_1 that drives 236 fF
 over a long route::
@@ -146,3 +161,34 @@ over a long route::
 The ECO stage's sizing addresses it (section 3). The electrical and clock
 slew misses need repair on extracted parasitics and smaller leaf clusters,
 and the latter a new clock tree; each miss stands in signoff/pending.
+
+6. Project checks
+=================
+
+``make own-checks`` on the final database and netlist:
+
+==================  ======  ==================================================
+Check               Result  Figure
+==================  ======  ==================================================
+check-clock-cts     FAIL    4 limits missed after the tree (run r009 report)
+check-clock-route   FAIL    3 limits missed (section 4)
+check-scan-shift    pass    8 chains, 14,377 flops, every bit compared
+check-fourstate     FAIL    405 unknown samples, all on scan_out[6:4]
+check-floorplan     pass    pins, macros, chains balanced within 0.0%
+==================  ======  ==================================================
+
+The four-state check reads every output from 100 ns into reset through
+420 cycles. The control outputs (chirp_strobe, fft_valid, ring_out_frame)
+are never unknown; scan_out[6:4] are unknown from cycle 15 on, the last
+flops of chains 4 to 6 having no reset. The check counts data outputs as
+well and stays failing; the miss stands in signoff/pending.
+
+7. Open
+=======
+
+The ECO stage is to be completed past DRT-1231 and the final stage moved
+to it; then
+repair on extracted parasitics must cover slew and capacitance, the
+leaves must drive clusters small enough for 150 ps of clock slew at tt,
+the ports need buffers, the shift-mode misses on the ring outputs and
+rst_ring_n need their cause, and the next whole run is to be recorded.
