@@ -180,7 +180,7 @@ $(FLOW_DIR)/5_2_route.odb: $(STAGE_SCRIPTS)
 
 # Clock offsets and timing repair on the routed database, which routes
 # its changes with the detailed router's thread count
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco.tcl $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/names.tcl $(SCRIPTS)/eco.tcl $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
 	$(call STAGE,5_3_eco_extract) $(OPENROAD) $(SCRIPTS)/eco_extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco_extract.log
 	$(call STAGE,5_3_eco) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit $(SCRIPTS)/eco.tcl \
 	    2>&1 | tee $(FLOW_DIR)/logs/5_3_eco.log
@@ -206,7 +206,7 @@ gds:       $(FLOW_DIR)/6_final.gds
 FINAL_FROM    ?= 5_3_eco
 export FINAL_FROM
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/$(FINAL_FROM).odb $(SCRIPTS)/final.tcl $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/$(FINAL_FROM).odb $(SCRIPTS)/final.tcl $(SCRIPTS)/names.tcl $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
 	$(call STAGE,6_final) $(OPENROAD) $(SCRIPTS)/final.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final.log
 	for file in 6_final.def 6_final.v 6_final_ss.spef 6_final_ff.spef; do test -s $(FLOW_DIR)/$$file; done
 

@@ -8,10 +8,12 @@
 # here, before extraction, and reads the parasitics written after it.
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] names.tcl]
 
 set ::clock_tree_built 1
 load_stage 5_2_route.odb
 separate_net_names
+plain_instance_names
 save_stage 5_3_eco_in.odb
 
 # Maximum RC for the slow corner, minimum for the fast one, as the

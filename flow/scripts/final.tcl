@@ -3,12 +3,14 @@
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] names.tcl]
 
 set ::clock_tree_built 1
 load_stage $::env(FINAL_FROM).odb
 
 set block [ord::get_db_block]
 separate_net_names
+plain_instance_names
 
 # ==================================================================
 # Fill

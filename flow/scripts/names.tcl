@@ -1,0 +1,27 @@
+# ------------------------------------------------------------------
+# names.tcl : instance names that survive a SPEF round trip
+# ------------------------------------------------------------------
+
+# Instance names with brackets, such as the diodes that the global route
+# stage places beside each SRAM input bit (u_macro_diode_din0[18]), are
+# written to SPEF escaped and then not found when it is read back
+# (STA-1648, 490 in run r013), so those instances lost their parasitics.
+# After routing, the brackets become underscores; wires are unchanged.
+proc plain_instance_names {} {
+    set block   [ord::get_db_block]
+    set renamed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {[][]} $name]} {
+            continue
+        }
+        set new [string map {[ _ ] {}} $name]
+        while {[$block findInst $new] ne "NULL" || [$block findNet $new] ne "NULL"} {
+            append new _
+        }
+        $inst rename $new
+        incr renamed
+    }
+    puts "plain_instance_names: $renamed instances renamed"
+    return $renamed
+}
