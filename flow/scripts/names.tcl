@@ -12,10 +12,13 @@ proc plain_instance_names {} {
     set renamed 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![regexp {[][]} $name]} {
+        # Registers keep their escaped names (captured\[46\]), which
+        # SPEF and the netlist carry unchanged
+        if {![regexp {(^|[^\\])[][]} $name]} {
             continue
         }
-        set new [string map {[ _ ] {}} $name]
+        regsub -all {(^|[^\\])\[} $name {\1_} new
+        regsub -all {(^|[^\\])\]} $new {\1} new
         while {[$block findInst $new] ne "NULL" || [$block findNet $new] ne "NULL"} {
             append new _
         }
