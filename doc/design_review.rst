@@ -389,7 +389,7 @@ findings are listed below.
        an abort in the solve, a skip and a clear of CORR_EN.
    * - 32
      - A frame whose first byte is sampled two clk_ring edges before the
-       first edge with rst_ring_n high is decoded from its third byte on. A
+       first edge with rst_ring_n high is decoded from its fifth byte on. A
        seven-byte write then reads as a three-byte read of the address in
        its data bytes, and is answered. Only a master that sends during
        reset meets it, and the access has no side effect.
@@ -397,8 +397,11 @@ findings are listed below.
      - None in the frozen RTL. The interface states the decode rule at the
        reset release (interface 2.4), and the master must not send while
        rst_ring_n is low.
-     - None. No bench run sends a frame across the rst_ring_n release, so
-       the finding is open.
+     - Bench run ``test=resets`` sends a write to IF_WORD whose first byte
+       is sampled two clk_ring edges before the first edge with rst_ring_n
+       high. Its last three bytes, sampled from the third edge on, must be
+       answered as a read of ID (echo 0x35, status 0x00, the ID value), no
+       other response may follow, and IF_WORD must be unchanged.
    * - 33
      - The bench accepts either outcome at four boundaries that the
        interface now states to the cycle: CORR_EN cleared in the commit
@@ -409,6 +412,24 @@ findings are listed below.
      - Minor
      - None in the RTL. The interface gives each boundary (interface 2.4,
        3 and 5).
-     - None at the exact cycle. Bench runs ``test=resets``,
-       ``test=interruptions`` and ``test=short_chirps`` cover the cases
-       without checking the boundary cycle, so the finding is open.
+     - Bench run ``test=interruptions`` finds the clk_smp cycle of a CTRL
+       write from the first ramp start that it records, and the commit cycle
+       of an idle fit from the last ramp start that aborts the fit. It then
+       clears CORR_EN in the commit cycle, where the commit must stand and be
+       counted in FIT_COUNT, and one cycle earlier, where the fit must abort.
+       Bench run ``test=resets`` requires each unanswered request of its
+       rst_ring_n sweeps to be dropped when the reset falls before edge 3
+       after the last byte and performed when it falls after edge 4. It also
+       sends writes whose last byte is sampled at edges 0 to 11 of the
+       rst_smp_n release, which must be answered 0x03 and not performed up to
+       edge 2 and performed from edge 3 on. Bench run ``test=short_chirps``
+       requires the sweep's ramp starts to abort the fit up to five cycles
+       before word 0 of the set with the port free and to find the set
+       committed from four cycles before it, word 0 of a set committed before
+       a ramp start to follow within four cycles of the ramp start, word 7 to
+       follow word 0 by seven cycles with the port free, and word 7 to come
+       no earlier than a ramp start in the window. The RTL fails the last
+       run. A ramp start five cycles before word 0 finds the set committed,
+       and word 0 then follows 36 cycles after the ramp start, so the window
+       begins five cycles before word 0, not four. The idle fits of
+       ``test=interruptions`` show the same boundary.

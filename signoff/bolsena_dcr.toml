@@ -82,12 +82,8 @@ reason = "Scan flops replace the flops at the floorplan, and the chains are stit
 # Crossings
 # ------------------------------------------------------------------
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_smp_n", "rst_ring_n"]
-modes  = ["shift"]
-reason = "In shift every flop runs on clk_scan, and scan_mode holds the synchronized resets inactive."
-
+# Shift mode only moves the chains and is not searched for crossings, so
+# the resets need no entry for it.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_smp_n", "rst_ring_n"]

@@ -284,6 +284,8 @@ module bolsena_dcr_tb;
   // ==========================================================================
 
   longint      ring_high       = 0;
+  longint      ring_edges      = 0;
+  longint      ring_edge_smp   = 0;
   int          ring_tag        = 0;
   bit          ring_open       = 1'b0;
   logic [7:0]  ring_open_first = 8'h00;
@@ -295,6 +297,7 @@ module bolsena_dcr_tb;
   logic [7:0]  resp_bytes [8];
   int          resp_len        = 0;
   longint      req_first_edge  = 0;
+  longint      req_last_edge   = 0;
   logic [7:0]  log_first  [64];
   logic [7:0]  log_status [64];
   logic [31:0] log_data   [64];
@@ -771,6 +774,8 @@ module bolsena_dcr_tb;
   // ==========================================================================
 
   always @(posedge clk_ring) begin : ring_clock
+    ring_edges++;
+    ring_edge_smp = edge_count;
     if (!rst_ring_n) begin
       ring_high = 0;
       if (ring_out_frame !== 1'b0)
@@ -827,8 +832,9 @@ module bolsena_dcr_tb;
   task automatic ring_frame(input logic [7:0] frame_bytes [8], input int length, input bit into_reset,
                             input bit opens);
     bit aborted;
-    aborted     = 1'b0;
-    req_started = 1'b0;
+    aborted       = 1'b0;
+    req_started   = 1'b0;
+    req_last_edge = 0;
     for (int i = 0; i < length; i++) begin
       @(negedge clk_ring);
       if (!rst_ring_n && !into_reset) begin
@@ -839,6 +845,8 @@ module bolsena_dcr_tb;
         req_first_edge = edge_count;
         req_started    = 1'b1;
       end
+      if (i == length - 1)
+        req_last_edge = ring_edges + 1;
       ring_in_frame = 1'b1;
       ring_in_data  = frame_bytes[i];
     end
@@ -2301,15 +2309,24 @@ module bolsena_dcr_tb;
   localparam int TARGET_COMMIT = 1;
   localparam int TARGET_READ   = 2;
 
-  logic [31:0] if_word_now = 32'h0;
-  int          sweep_runs  = 0;
-  int          sweep_lost  = 0;
-  int          sweep_error = 0;
+  localparam int TAKE_EITHER    = 0;
+  localparam int TAKE_DROPPED   = 1;
+  localparam int TAKE_PERFORMED = 2;
+
+  logic [31:0] if_word_now     = 32'h0;
+  int          sweep_runs      = 0;
+  int          sweep_lost      = 0;
+  int          sweep_error     = 0;
+  longint      ring_fall_edge  = 0;
+  int          take_dropped    = 0;
+  int          take_performed  = 0;
+  int          take_open       = 0;
 
   task automatic pulse_reset(input int kind, input real hold_ns);
     if (kind != RESET_SMP) begin
-      rst_ring_n = 1'b0;
-      ring_open  = 1'b0;
+      ring_fall_edge = ring_edges;
+      rst_ring_n     = 1'b0;
+      ring_open      = 1'b0;
     end
     if (kind != RESET_RING)
       rst_smp_n = 1'b0;
@@ -2368,7 +2385,10 @@ module bolsena_dcr_tb;
     int          profile;
     int          commits_before;
     int          commits_at_release;
+    int          take;
+    longint      fall_after;
     string       where;
+    string       rule;
 
     if (access_count % 2 != parity)
       reg_read(A_ID, unused);
@@ -2418,6 +2438,28 @@ module bolsena_dcr_tb;
     else if (status == ST_RESET)
       sweep_error++;
 
+    // Take window of an unanswered request after rst_ring_n alone. Counted
+    // from the edge that samples the last byte as edge 0, the reset falls
+    // after edge fall_after and before the next one.
+    take       = TAKE_EITHER;
+    fall_after = -1;
+    if (kind == RESET_RING && !got) begin
+      if (req_last_edge != 0 && req_last_edge <= ring_fall_edge)
+        fall_after = ring_fall_edge - req_last_edge;
+      if (fall_after <= 2) begin
+        take = TAKE_DROPPED;
+        take_dropped++;
+      end
+      else if (fall_after >= 4) begin
+        take = TAKE_PERFORMED;
+        take_performed++;
+      end
+      else
+        take_open++;
+    end
+    rule = (fall_after < 0) ? "rst_ring_n fell before the last byte was sampled"
+         : $sformatf("rst_ring_n fell between edges %0d and %0d after the last byte", fall_after, fall_after + 1);
+
     access_after_reset(kind, kind != RESET_SMP);
 
     // what became of the interrupted access
@@ -2432,6 +2474,12 @@ module bolsena_dcr_tb;
       if (!got && value != new_value && value != old_value)
         fail($sformatf("%s: IF_WORD %h is neither the old %h nor the written %h", where, value, old_value,
                        new_value));
+      if (take == TAKE_DROPPED && value != old_value)
+        fail($sformatf("%s: %s, so the write must be dropped, but IF_WORD reads the written %h", where, rule,
+                       value));
+      if (take == TAKE_PERFORMED && value != new_value)
+        fail($sformatf("%s: %s, so the write must be performed, but IF_WORD reads the old %h", where, rule,
+                       value));
     end
     else if (value != old_value)
       fail($sformatf("%s: IF_WORD changed from %h to %h", where, old_value, value));
@@ -2441,6 +2489,10 @@ module bolsena_dcr_tb;
         fail($sformatf("%s: one word 13 write committed %0d times", where, commit_count[profile] - commits_before));
       if (kind == RESET_RING && got && commit_count[profile] != commits_before + 1)
         fail({where, ": word 13 write answered 0x00 but not committed"});
+      if (take == TAKE_DROPPED && commit_count[profile] != commits_before)
+        fail($sformatf("%s: %s, so the word 13 write must be dropped, but it committed", where, rule));
+      if (take == TAKE_PERFORMED && commit_count[profile] != commits_before + 1)
+        fail($sformatf("%s: %s, so the word 13 write must be performed, but it did not commit", where, rule));
     end
 
     // A replay of the held word after rst_smp_n would commit once more.
@@ -2457,26 +2509,35 @@ module bolsena_dcr_tb;
 
   // A write whose first byte is sampled at clk_ring edge start relative to the
   // first edge with rst_smp_n high (1 is that edge, 0 and below fall in the
-  // reset). The pulse starts 5 ns after a falling edge, so that it ends
-  // 20 ns ahead of a rising one.
+  // reset), so that its last byte is sampled at edge start + 6. The pulse
+  // starts 5 ns after a falling edge, so that it ends 20 ns ahead of a rising
+  // one. Below start -3 the pulse is put off by whole clk_ring cycles, so
+  // that the frame begins before it.
   task automatic straddle_trial(input int start);
     logic [31:0] fresh;
     logic [31:0] value;
     logic [7:0]  status;
     longint      first_high;
     bit          got;
+    bit          performed;
     int          prior;
+    int          delay;
+    int          last;
 
     fresh = rnd() & 32'h0003_FFFF;
     if (fresh == 32'h0000_0400)
       fresh = 32'h0000_0401;
+    delay     = (start < -3) ? -3 - start : 0;
+    last      = start + 6;
+    performed = (last >= 3);
     @(negedge clk_ring);
-    #5.0;
-    first_high = ring_high + 6;
+    first_high = ring_high + delay + 6;
     prior      = resp_total;
-    rst_smp_n  = 1'b0;
     fork
       begin
+        repeat (delay) @(negedge clk_ring);
+        #5.0;
+        rst_smp_n = 1'b0;
         #250.0;
         rst_smp_n = 1'b1;
       end
@@ -2487,29 +2548,30 @@ module bolsena_dcr_tb;
       end
     join
     ring_wait(prior, 400, got, status, value);
-    if (!got)
-      fail($sformatf("write starting at edge %0d of the rst_smp_n release: no response", start));
-    else if (start >= 3 && status != ST_DONE)
-      fail($sformatf("write starting at edge %0d after rst_smp_n: answered %h", start, status));
-    else if (status != ST_DONE && status != ST_RESET)
-      fail($sformatf("write starting at edge %0d of the rst_smp_n release: answered %h", start, status));
     while (stream < 4)
       @(stream or ring_high);
     reg_read(A_FIT_THRESH, value);
-    if (got && status == ST_DONE && value != fresh)
-      fail($sformatf("write starting at edge %0d of the rst_smp_n release answered 0x00, FIT_THRESH %h, written %h",
-                     start, value, fresh));
-    if (got && status == ST_RESET && value != fresh && value != 32'h0000_0400)
-      fail($sformatf("write starting at edge %0d of the rst_smp_n release: FIT_THRESH %h, neither reset nor %h",
-                     start, value, fresh));
-    note($sformatf("write starting at edge %0d of the rst_smp_n release answered %h", start, status));
+    note($sformatf("write with its last byte at edge %0d of the rst_smp_n release answered %h, FIT_THRESH %h",
+                   last, got ? status : 8'hFF, value));
+
+    // last-byte rule: edges 1 and 2 answer 0x03, the third edge on performs
+    if (!got)
+      fail($sformatf("write with its last byte at edge %0d of the rst_smp_n release: no response", last));
+    else if (performed && (status != ST_DONE || value != fresh))
+      fail($sformatf("write with its last byte at edge %0d of the rst_smp_n release must be performed: answered %h, FIT_THRESH %h, written %h",
+                     last, status, value, fresh));
+    else if (!performed && (status != ST_RESET || value != 32'h0000_0400))
+      fail($sformatf("write with its last byte at edge %0d of the rst_smp_n release must be answered 0x03 and not performed: answered %h, FIT_THRESH %h, written %h",
+                     last, status, value, fresh));
   endtask
 
   task automatic test_resets();
     longint      start_edge;
+    longint      release_edge;
     int          length;
     logic [31:0] value;
     logic [31:0] fresh;
+    logic [7:0]  frame_bytes [8];
     bit          got;
     logic [7:0]  status;
     int          prior;
@@ -2543,6 +2605,48 @@ module bolsena_dcr_tb;
     rst_ring_n = 1'b1;
     ring_quiet(100);
     reg_expect(A_IF_WORD, if_word_now, "write sent while rst_ring_n was low");
+
+    // A write to IF_WORD whose first byte is sampled two edges before the
+    // first edge with rst_ring_n high. Its last three bytes, from the third
+    // edge on, make a read of ID with first byte 0x35.
+    frame_bytes[0] = 8'hC6;
+    frame_bytes[1] = A_IF_WORD[15:8];
+    frame_bytes[2] = A_IF_WORD[7:0];
+    frame_bytes[3] = 8'h9A;
+    frame_bytes[4] = 8'h35;
+    frame_bytes[5] = A_ID[15:8];
+    frame_bytes[6] = A_ID[7:0];
+    frame_bytes[7] = 8'h00;
+    release_edge   = 0;
+    prior          = resp_total;
+    @(negedge clk_ring);
+    #5.0;
+    rst_ring_n = 1'b0;
+    ring_open  = 1'b0;
+    fork
+      begin
+        #250.0;
+        rst_ring_n   = 1'b1;
+        release_edge = ring_edges + 1;
+      end
+      begin
+        repeat (2) @(negedge clk_ring);
+        ring_frame(frame_bytes, 7, 1'b1, 1'b0);
+      end
+    join
+    if (req_last_edge - release_edge != 4)
+      fail($sformatf("frame across the rst_ring_n release ends at edge %0d of the release, not edge 5",
+                     req_last_edge - release_edge + 1));
+    ring_open_first = frame_bytes[4];
+    ring_open       = 1'b1;
+    ring_wait(prior, 200, got, status, value);
+    if (!got)
+      fail("write frame across the rst_ring_n release: no response, but its tail from the third edge is a read of ID");
+    else if (status != ST_DONE || value != 32'h4443_5201)
+      fail($sformatf("write frame across the rst_ring_n release: its tail, a read of ID, answered %h with data %h",
+                     status, value));
+    ring_quiet(60);
+    reg_expect(A_IF_WORD, if_word_now, "write frame across the rst_ring_n release");
 
     rst_smp_n      = 1'b0;
     credit_manual  = 12;
@@ -2578,9 +2682,11 @@ module bolsena_dcr_tb;
     end
     note($sformatf("%0d reset trials over %0d offsets: %0d without response, %0d answered 0x03, %0d responses cut",
                    sweep_runs, length + 1, sweep_lost, sweep_error, resp_cut));
+    note($sformatf("unanswered after rst_ring_n: %0d dropped before edge 3, %0d performed after edge 4, %0d between",
+                   take_dropped, take_performed, take_open));
 
     // requests whose bytes meet the release of rst_smp_n
-    for (int start = -3; start <= 5; start++)
+    for (int start = -6; start <= 5; start++)
       straddle_trial(start);
   endtask
 
@@ -2644,6 +2750,7 @@ module bolsena_dcr_tb;
     bit          match_old;
     bit          match_new;
     longint      first_strobe;
+    longint      last_strobe;
     int          sweep_delta [SWEEP_POINTS];
     bit          sweep_committed [SWEEP_POINTS];
     int          bracket_low [SWEEP_POINTS];
@@ -2734,8 +2841,11 @@ module bolsena_dcr_tb;
         fail($sformatf("sweep %0d: %0d sets sent for %s fit", delta, commit_count[SWEEP_PROFILE] - commits_base,
                        committed ? "a committed" : "an aborted"));
       first_strobe = 0;
-      if (committed && commit_total > 0 && commit_total <= COMMIT_DEPTH)
+      last_strobe  = 0;
+      if (committed && commit_total > 0 && commit_total <= COMMIT_DEPTH) begin
         first_strobe = commit_start_edge[commit_total - 1];
+        last_strobe  = commit_edge[commit_total - 1];
+      end
       if (it == 0) begin
         if (!committed) begin
           fail("calibration fit did not commit, write-out sweep not run");
@@ -2743,7 +2853,28 @@ module bolsena_dcr_tb;
         end
         writeout = int'(first_strobe - ramp_edge[short_ramp]);
         note($sformatf("calibration: first chirp write of the fit %0d cycles after the next ramp start", writeout));
+        if (last_strobe - first_strobe != 7)
+          fail($sformatf("calibration: with the port free word 7 follows word 0 by %0d cycles, not 7",
+                         last_strobe - first_strobe));
       end
+
+      // Counted from word 0 of the set with the port free, a ramp start
+      // from four cycles before it on finds the set committed and runs the
+      // NCO on it, and an earlier one aborts the fit. Up to word 7 the
+      // generator keeps the old set.
+      if (it > 0 && committed != (delta >= -4))
+        fail($sformatf("sweep %0d: ramp start at edge %0d, %0d cycles before word 0 of the fit's set with the port free (edge %0d), %s, but the NCO takes a new set from 4 cycles before word 0 on",
+                       delta, ramp_edge[next_long], -delta, ramp_edge[short_ramp] + writeout,
+                       committed ? "found the set committed" : "aborted the fit"));
+      if (it > 0 && committed && first_strobe - ramp_edge[next_long] > 4)
+        fail($sformatf("sweep %0d: word 0 of a set committed before the ramp start came at edge %0d, %0d cycles after the pulse at edge %0d, not within 4",
+                       delta, first_strobe, first_strobe - ramp_edge[next_long], ramp_edge[next_long]));
+      if (it > 0 && committed)
+        note($sformatf("sweep %0d: word 0 at edge %0d, %0d cycles after the calibrated one", delta, first_strobe,
+                       first_strobe - ramp_edge[short_ramp] - writeout));
+      if (it > 0 && committed && delta <= 7 && last_strobe < ramp_edge[next_long])
+        fail($sformatf("sweep %0d: word 7 at edge %0d, before the ramp start at edge %0d inside the window",
+                       delta, last_strobe, ramp_edge[next_long]));
       if (committed) begin
         for (int k = 0; k < 6; k++)
           reg_read(A_COEF + 16'(16 * SWEEP_PROFILE + 8 + k), fresh[k]);
@@ -3240,6 +3371,225 @@ module bolsena_dcr_tb;
     case_run("chirp_lengths", 1'b0, 1'b0);
     if (max_gap != 16)
       fail($sformatf("case chirp_lengths: largest output interval %0d cycles, not 16", max_gap));
+
+    clear_at_commit();
+  endtask
+
+  // ==========================================================================
+  // Test: CORR_EN cleared at a fit's commit
+  // ==========================================================================
+
+  // clk_smp edges counted at a numbered clk_ring edge
+  function automatic longint smp_edge_at(input longint ring_edge);
+    return longint'($floor((ring_phase - 25.0 + 50.0 * real'(ring_edge)) / period_ns + 0.5));
+  endfunction
+
+  // first clk_ring edge from earliest on that lies a whole number of 300 ns
+  // periods after the reference edge, so that it meets clk_smp at the same phase
+  function automatic longint ring_edge_like(input longint reference, input longint earliest);
+    longint ring_edge;
+    ring_edge = reference;
+    while (ring_edge < earliest)
+      ring_edge += 6;
+    return ring_edge;
+  endfunction
+
+  // A CTRL write whose last byte is sampled at the given clk_ring edge
+  task automatic ctrl_write_at(input longint last_edge, input logic [31:0] control);
+    bit          got;
+    logic [7:0]  status;
+    logic [31:0] unused;
+    int          prior;
+    if (ring_edges >= last_edge - 7)
+      fail($sformatf("CTRL write due at clk_ring edge %0d, already at %0d", last_edge, ring_edges));
+    while (ring_edges < last_edge - 7) begin
+      @(posedge clk_ring);
+      #1.0;
+    end
+    prior = resp_total;
+    ring_send(1'b1, A_CTRL, control, 1'b0);
+    if (req_last_edge != last_edge || ring_edge_smp != smp_edge_at(last_edge))
+      fail($sformatf("CTRL write planned to end at clk_ring edge %0d (clk_smp edge %0d) ended at %0d (%0d)",
+                     last_edge, smp_edge_at(last_edge), req_last_edge, ring_edge_smp));
+    ring_wait(prior, 200, got, status, unused);
+    if (!got || status != ST_DONE)
+      fail($sformatf("CTRL write of %h at a planned clk_ring edge answered %h", control, got ? status : 8'hFF));
+  endtask
+
+  // A CTRL write that sets CORR_EN, with its last byte at clk_ring edge R, and
+  // a ramp start sampled k clk_smp edges after R. The ramp start is recorded
+  // if it is accepted after the cycle in which the write is performed.
+  task automatic record_trial(input longint reference, input int k, output bit recorded);
+    logic [31:0] status_old;
+    logic [31:0] status_new;
+    longint      last_edge;
+    int          index;
+    int          closer;
+
+    reg_read(A_STATUS, status_old);
+    last_edge = ring_edge_like(reference, ring_edges + 12);
+    index     = schedule_ramp(smp_edge_at(last_edge) + k - (edge_count - stream), SPARSE_PROFILE, KIND_PLAIN, 0.0);
+    ctrl_write_at(last_edge, IDLE_ONE_PASS);
+    wait_ramp(index);
+    wait_samples(4);
+    reg_read(A_STATUS, status_new);
+    recorded = (status_new[1] != status_old[1]);
+    reg_write(A_CTRL, 32'h0);
+
+    // a ramp start with CORR_EN clear closes the chirp without a fit
+    closer = schedule_ramp(stream + 80, SPARSE_PROFILE, KIND_PLAIN, 0.0);
+    wait_ramp(closer);
+    wait_samples(150);
+  endtask
+
+  // A fit of an idle chirp and a ramp start on its buffer, sampled offset
+  // edges from word 0 of the fit's set with the port free. The ramp start
+  // aborts the fit unless the fit commits before the cycle in which it is
+  // accepted. The chirps start at phase 4, as those that gave fit_length,
+  // because the fit starts at the first block of the closing chirp.
+  task automatic abort_trial(input int offset, output bit committed);
+    logic [31:0] count_base;
+    logic [31:0] count_now;
+    int          opener;
+    int          closer;
+    int          probe;
+
+    reg_read(A_FIT_COUNT, count_base);
+    reg_write(A_CTRL, IDLE_ONE_PASS);
+    opener = schedule_ramp(sample_at_phase(100, 4), IDLE_PROFILE, KIND_PLAIN, 0.0);
+    closer = schedule_ramp(ramp_at[opener] + FULL_CHIRP, IDLE_PROFILE, KIND_PLAIN, 0.0);
+    probe  = schedule_ramp(ramp_at[closer] + fit_length + offset, IDLE_PROFILE, KIND_PLAIN, 0.0);
+    wait_ramp(probe);
+
+    // the clear aborts the fit of the chirp that the probe closes
+    reg_write(A_CTRL, 32'h0);
+    reg_read(A_FIT_COUNT, count_now);
+    committed = (count_now != count_base);
+    closer = schedule_ramp(stream + 80, IDLE_PROFILE, KIND_PLAIN, 0.0);
+    wait_ramp(closer);
+    wait_samples(150);
+  endtask
+
+  // Both events are tied to ramp starts. A ramp start sampled k edges after
+  // R is recorded for k >= first_recorded, so the write is performed in the
+  // cycle in which the ramp start of k = first_recorded - 1 is accepted. The
+  // commit comes in the cycle in which the last ramp start that aborts the
+  // fit is accepted.
+  task automatic clear_at_commit();
+    longint      reference;
+    longint      last_edge;
+    longint      ramp_sample;
+    longint      word0;
+    logic [31:0] count_base;
+    logic [31:0] abort_base;
+    logic [31:0] count_now;
+    logic [31:0] abort_now;
+    bit          recorded;
+    bit          committed;
+    bit          first_committed;
+    int          low;
+    int          high;
+    int          middle;
+    int          offset;
+    int          first_recorded;
+    int          last_abort;
+    int          commits;
+    int          opener;
+    int          closer;
+
+    smp_reset_pulse(250.0);
+    credits_start();
+    idle_setup(32'h0);
+    @(posedge clk_ring);
+    #1.0;
+    reference = ring_edges;
+
+    // The first recorded chirp after rst_smp_n leaves LAST_BUFFER at 0, so
+    // one is recorded before the trials, which judge a ramp start by it.
+    reg_write(A_CTRL, IDLE_ONE_PASS);
+    closer = schedule_ramp(stream + 100, SPARSE_PROFILE, KIND_PLAIN, 0.0);
+    wait_ramp(closer);
+    reg_write(A_CTRL, 32'h0);
+    closer = schedule_ramp(stream + 80, SPARSE_PROFILE, KIND_PLAIN, 0.0);
+    wait_ramp(closer);
+    wait_samples(150);
+
+    // cycle of the write against ramp starts, by halving
+    low  = -8;
+    high = 24;
+    record_trial(reference, low, recorded);
+    if (recorded)
+      fail($sformatf("a ramp start %0d edges after the last byte of a CTRL write already saw it", low));
+    record_trial(reference, high, recorded);
+    if (!recorded) begin
+      fail($sformatf("a ramp start %0d edges after the last byte of a CTRL write did not see it, commit trials not run",
+                     high));
+      return;
+    end
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      record_trial(reference, middle, recorded);
+      if (recorded)
+        high = middle;
+      else
+        low = middle;
+    end
+    first_recorded = high;
+    note($sformatf("a CTRL write is seen by ramp starts from %0d clk_smp edges after its last byte",
+                   first_recorded));
+
+    // cycle of the commit against ramp starts, from 5 edges before word 0
+    // towards the outcome change
+    offset = -5;
+    abort_trial(offset, committed);
+    first_committed = committed;
+    while (committed == first_committed && offset > -12 && offset < 4) begin
+      offset = first_committed ? offset - 1 : offset + 1;
+      abort_trial(offset, committed);
+    end
+    if (committed == first_committed) begin
+      fail($sformatf("ramp starts from 5 to %0d edges before word 0 of a fit's set all %s, commit trials not run",
+                     -offset, committed ? "found it committed" : "aborted the fit"));
+      return;
+    end
+    last_abort = first_committed ? offset : offset - 1;
+    note($sformatf("ramp starts up to %0d edges before word 0 of an idle fit's set abort the fit", -last_abort));
+
+    // clear performed in the commit cycle, then one cycle before it
+    for (int early = 0; early < 2; early++) begin
+      reg_read(A_FIT_COUNT, count_base);
+      reg_read(A_FIT_ABORTS, abort_base);
+      reg_write(A_CTRL, IDLE_ONE_PASS);
+      last_edge = ring_edge_like(reference, ring_edges + (fit_length + FULL_CHIRP + 400) / 4);
+      word0     = smp_edge_at(last_edge) + first_recorded - 1 - last_abort + early;
+      while ((word0 - fit_length - (edge_count - stream)) % 16 != 4) begin
+        last_edge += 6;
+        word0     = smp_edge_at(last_edge) + first_recorded - 1 - last_abort + early;
+      end
+      ramp_sample = word0 - fit_length - (edge_count - stream);
+      opener      = schedule_ramp(ramp_sample - FULL_CHIRP, IDLE_PROFILE, KIND_PLAIN, 0.0);
+      closer      = schedule_ramp(ramp_sample, IDLE_PROFILE, KIND_PLAIN, 0.0);
+      commits     = commit_total;
+      ctrl_write_at(last_edge, 32'h0);
+      wait_edge(word0 + 400);
+      reg_read(A_FIT_COUNT, count_now);
+      reg_read(A_FIT_ABORTS, abort_now);
+      committed = (commit_total != commits);
+      note($sformatf("CORR_EN cleared %0d cycles before the commit: FIT_COUNT +%0d, FIT_ABORTS +%0d, %0d sets sent",
+                     early, count_now - count_base, abort_now - abort_base, commit_total - commits));
+      if (committed && commit_start_edge[commits] != word0)
+        fail($sformatf("commit trial: word 0 at clk_smp edge %0d, planned at %0d from a fit of %0d cycles",
+                       commit_start_edge[commits], word0, fit_length));
+      if (early == 0 && (!committed || count_now != count_base + 1 || abort_now != abort_base))
+        fail($sformatf("CORR_EN cleared in the commit cycle (write at clk_ring edge %0d, word 0 due at clk_smp edge %0d): FIT_COUNT +%0d, FIT_ABORTS +%0d, %0d sets sent, but the commit must stand",
+                       last_edge, word0, count_now - count_base, abort_now - abort_base, commit_total - commits));
+      if (early == 1 && (committed || count_now != count_base || abort_now != abort_base + 1))
+        fail($sformatf("CORR_EN cleared one cycle before the commit (write at clk_ring edge %0d, word 0 would be at clk_smp edge %0d): FIT_COUNT +%0d, FIT_ABORTS +%0d, %0d sets sent, but the fit must abort",
+                       last_edge, word0, count_now - count_base, abort_now - abort_base, commit_total - commits));
+      closer = schedule_ramp(stream + 80, IDLE_PROFILE, KIND_PLAIN, 0.0);
+      wait_ramp(closer);
+      wait_samples(150);
+    end
   endtask
 
   // ==========================================================================
