@@ -433,3 +433,16 @@ findings are listed below.
        and word 0 then follows 36 cycles after the ramp start, so the window
        begins five cycles before word 0, not four. The idle fits of
        ``test=interruptions`` show the same boundary.
+   * - 34
+     - A ramp start five cycles before word 0 of a new set (with the port
+       free) finds the fit committed and runs the NCO on the new set, while
+       word 0 reaches the chirp generator 36 cycles after the ramp start,
+       held back by the loader. The interface puts the window's start at
+       four cycles before word 0 and word 0 within four cycles of the
+       pulse.
+     - Minor
+     - Open. The RTL is frozen; either the commit is to be refused one cycle
+       earlier, or the interface is to state the five-cycle boundary and the
+       late word 0 once the chirp's predistortion is shown to be unaffected.
+     - Bench run ``test=short_chirps`` fails with two errors at this
+       boundary (run r014), and the finding is open.

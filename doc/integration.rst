@@ -106,28 +106,28 @@ north SRAM row.
 The three clocks are listed below with their insertion delay from the clock
 pin to the registers. Each delay is the mean arrival of the registers named,
 taken midway between early and late, at ss (1.60 V, 100 C) and ff (1.95 V,
--40 C). The figures were measured after the clock tree stage of run r012 on
-placement estimates of the parasitics, and will be replaced by those of the
-final run.
+-40 C). The func figures were measured on the final database of run r014
+with extracted parasitics. The shift figures were measured after the clock
+tree stage of run r012 on placement estimates, since the final stage
+reports func alone.
 
-=========  =========  ======  ===============================  ========  ========
-Clock      Period ns  Mode    Registers                        r012, ss  r012, ff
-                                                               ns        ns
-=========  =========  ======  ===============================  ========  ========
-clk_smp    12.0       func    Nominal (registers at no         3.765     1.457
+=========  =========  ======  ===============================  ======  ======  ======
+Clock      Period ns  Mode    Registers                        ss ns   ff ns   Run
+=========  =========  ======  ===============================  ======  ======  ======
+clk_smp    12.0       func    Nominal (registers at no         3.859   1.360   r014
                               offset)
-clk_smp    12.0       func    chirp_launch, early tap          1.927     0.757
-clk_ring   50.0       func    All                              2.402     0.963
-clk_scan   40.0       shift   clk_smp registers                5.596     2.222
-clk_scan   40.0       shift   clk_ring registers               5.559     2.115
-=========  =========  ======  ===============================  ========  ========
+clk_smp    12.0       func    chirp_launch, early tap          1.871   0.685   r014
+clk_ring   50.0       func    All                              2.303   0.862   r014
+clk_scan   40.0       shift   clk_smp registers                5.596   2.222   r012
+clk_scan   40.0       shift   clk_ring registers               5.559   2.115   r012
+=========  =========  ======  ===============================  ======  ======  ======
 
-In run r012 the nominal clk_smp registers lie between 3.418 and 3.976 ns at
-ss and between 1.325 and 1.551 ns at ff. The chirp_launch group holds the
+In run r014 the nominal clk_smp registers lie between 3.520 and 4.234 ns at
+ss and between 1.233 and 1.486 ns at ff. The chirp_launch group holds the
 chirp output registers, the clock of u_coef_ram and its read capture
-registers. The other offset groups
-and their offsets are given in the skew plan. On the global routes of run
-r012 the nominal insertion rose to 4.220 ns at ss and 1.662 ns at ff.
+registers. The other offset groups and their offsets are given in the skew
+plan. Sign-off's clocks check passed in both modes in run r014, with every
+port register inside its window of the mean arrival.
 
 The clocks are related as below.
 

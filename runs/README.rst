@@ -186,3 +186,15 @@ reach.
      - 0 (3 antenna nets)
      - -
      - 1,042,785
+   * - r014 recorded sign-off
+     - 0570978
+     - final database of r013 with renamed diodes, whole sign-off with
+       --record (FAIL: 25 passed, antenna and electrical open); ECO stage
+       stopped in its incremental global route
+     - -0.340 (sign-off, 54 endpoints)
+     - -7.503
+     - +0.056 in func; -0.317 in shift
+     - 0
+     - 0 (3 antenna nets)
+     - -
+     - 1,042,785
