@@ -132,11 +132,18 @@ again, through the neighbour rule and the removed stage, and the stage puts
 a rerouted net on the default rule. No routed ECO database exists, so the
 final stage still takes the routed database (FINAL_FROM = 5_2_route).
 
-Nearly half of the patch comes from the neighbour rule, and the rest from
-repair_design's 416 resized cells and 90 buffers. The next attempt routes
-only the nets of changed cells, leaves clock nets that no edit touched on
-their rule, and meets DRT-1231 when the router reports it, by destroying
-the wires of the named pins' nets and routing again.
+Nearly half of the patch came from the neighbour rule, and the rest from
+repair_design's 416 resized cells and 90 buffers. The stage now routes only
+the nets of changed cells and meets DRT-1231 when the router reports it, by
+destroying the wires of the named pins' nets and routing again. A second
+attempt with that change took the same edits and marked 5,410 nets, with
+11 clock nets among them. Its incremental global route had not finished
+after 35 minutes either and was stopped before the session's end,
+so the size of the patch is not the whole cause. The retry on DRT-1231 has
+not yet run. The next attempt is to measure the incremental global route on
+a small patch (the 17 resized cells alone) before repair_design's buffers
+join it, and to compare it with destroying every signal wire and keeping
+the global routes, which the final global route already holds.
 
 6. Boundary checks of the bench
 ===============================

@@ -249,41 +249,6 @@ dict for {name state} $before {
         }
     }
 }
-# A pin next to a changed cell can lose its access point, and detailed
-# routing then stopped with DRT-1231 on nets that no edit touched (run
-# r011). The nets of every cell in the same row within two sites of a
-# changed cell are routed again too.
-set rows [dict create]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set reach [expr {2 * [[lindex [$block getRows] 0] getSpacing]}]
-set neighbours 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [instance_state $inst]} {
-        continue
-    }
-    set box [$inst getBBox]
-    if {![dict exists $rows [$box yMin]]} {
-        continue
-    }
-    foreach entry [dict get $rows [$box yMin]] {
-        lassign $entry left right other
-        if {$right < [$box xMin] - $reach || $left > [$box xMax] + $reach || $other eq $inst} {
-            continue
-        }
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-                dict set touched [$net getName] 1
-                incr neighbours
-            }
-        }
-    }
-}
-puts "eco: $neighbours nets of neighbouring cells added"
 
 set rerouted 0
 foreach name [dict keys $touched] {
@@ -319,15 +284,48 @@ proc router_violations {file} {
     return $count
 }
 
+# A pin beside a changed cell can lose its access point, and detailed
+# routing then stops with DRT-1231 on a net that no edit touched (run
+# r011). Routing the nets of every neighbouring cell again doubled the patch
+# and its incremental global route did not finish (run r014), so only the
+# nets of the pins that the router names lose their wires, and it runs again.
+proc route_patch {route_args} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        if {![catch {detailed_route {*}$route_args} message]} {
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+        if {![llength $pins]} {
+            error $message
+        }
+        global_route -start_incremental
+        foreach {match pin} $pins {
+            set split [string last / $pin]
+            set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco: no instance for pin $pin"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts "eco: [$net getName] routed again for $pin (attempt $attempt)"
+        }
+        global_route -end_incremental
+    }
+    error "eco: pins without an access point after three routes"
+}
+
 set drc_report $flow_dir/reports/5_3_eco_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1]
-detailed_route {*}$route_args
+route_patch $route_args
 
 set round 0
 while {[check_antennas -report_file $flow_dir/reports/5_3_antennas.rpt] && $round < $antenna_route_rounds} {
     incr round
     repair_antennas $antenna_diode -ratio_margin $antenna_route_margin
-    detailed_route {*}$route_args
+    route_patch $route_args
 }
 set antenna_nets [check_antennas -report_file $flow_dir/reports/5_3_antennas.rpt]
 set violations   [router_violations $drc_report]
