@@ -47,7 +47,11 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [instance_state $inst]
 }
 
-global_route -start_incremental
+# The incremental global route is opened only after the repairs (below),
+# on the repaired netlist. Opened before them, through every trial edit of
+# the resizer, its end did not finish in 107 minutes (run r014); on a
+# netlist edited beforehand, 3,174 changed nets took it 20 seconds (run
+# r015, probe).
 
 # ==================================================================
 # Skew groups
@@ -213,6 +217,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+global_route -start_incremental
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 foreach inst $locked {
@@ -223,6 +228,21 @@ foreach inst $locked {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
 global_connect
+
+# A net loses its wires and is handed to the incremental global route.
+# The router follows connection changes only, not a resized cell or a
+# destroyed wire, so one pin of the net is connected again.
+proc reroute_net {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
 
 # Every net on a new, resized, moved or rewired instance, and every net
 # that lost an instance, loses its wires and is routed again
@@ -256,10 +276,6 @@ foreach name [dict keys $touched] {
     if {$net eq "NULL" || [$net isSpecial]} {
         continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
     # The incremental global route stopped with GRT-0183 on a clock net
     # of the wide rule (run r012), so a rerouted net takes the default
     # rule
@@ -267,11 +283,18 @@ foreach name [dict keys $touched] {
         $net setNonDefaultRule NULL
         puts "eco: [$net getName] routed again on the default rule"
     }
+    reroute_net $net
     incr rerouted
 }
 puts "eco: $rerouted nets to route again"
 
-global_route -end_incremental
+# The session's global router knows only the nets that it routes here, not
+# the wires of the rest, so its overflow says little. Its rip-up rounds on
+# the patch ran over 12 minutes without end (run r015), so they are cut to
+# a few and the patch's guides are taken as they stand; detailed routing
+# resolves the rest against the real wires.
+set eco_groute_args {-congestion_iterations 5 -allow_congestion -verbose}
+global_route -end_incremental {*}$eco_groute_args
 
 # ==================================================================
 # Detailed route and antennas
@@ -286,35 +309,77 @@ proc router_violations {file} {
 
 # A pin beside a changed cell can lose its access point, and detailed
 # routing then stops with DRT-1231 on a net that no edit touched (run
-# r011). Routing the nets of every neighbouring cell again doubled the patch
-# and its incremental global route did not finish (run r014), so only the
-# nets of the pins that the router names lose their wires, and it runs again.
+# r011); in run r015 these were RESET_B pins of unchanged flops under the
+# existing wires. Routing the nets of every neighbouring cell again doubled
+# the patch (run r014), so the neighbour rule is applied only around the
+# pins that the router names: the nets of the named cell and of every cell
+# within two rows of it lose their wires, and the router runs again. The
+# router's messages are teed into a string, since the error that stops it
+# carries only its number.
+proc neighbour_nets {inst reach} {
+    set box  [$inst getBBox]
+    set xlo  [expr {[$box xMin] - $reach}]
+    set xhi  [expr {[$box xMax] + $reach}]
+    set ylo  [expr {[$box yMin] - $reach}]
+    set yhi  [expr {[$box yMax] + $reach}]
+    set nets {}
+    foreach other [[ord::get_db_block] getInsts] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $xlo || [$obox xMin] > $xhi || [$obox yMax] < $ylo || [$obox yMin] > $yhi} {
+            continue
+        }
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK RESET}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
 proc route_patch {route_args} {
     set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        if {![catch {detailed_route {*}$route_args} message]} {
+    # Two rows of sky130hd, in database units
+    set reach [expr {2 * 2720}]
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_args} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
             return
         }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
         if {![llength $pins]} {
             error $message
         }
         global_route -start_incremental
+        set nets [dict create]
         foreach {match pin} $pins {
             set split [string last / $pin]
-            set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            set name  [string range $pin 0 [expr {$split - 1}]]
+            set inst  [$block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ ""} $name]]
+            }
             if {$inst eq "NULL"} {
                 error "eco: no instance for pin $pin"
             }
-            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
+            foreach net [neighbour_nets $inst $reach] {
+                dict set nets [$net getName] $net
             }
-            puts "eco: [$net getName] routed again for $pin (attempt $attempt)"
+            puts "eco: no access point at $pin (attempt $attempt)"
         }
-        global_route -end_incremental
+        dict for {name net} $nets {
+            if {[$net getNonDefaultRule] ne "NULL"} {
+                $net setNonDefaultRule NULL
+            }
+            reroute_net $net
+        }
+        puts "eco: [dict size $nets] nets around those pins routed again (attempt $attempt)"
+        global_route -end_incremental {*}$::eco_groute_args
     }
-    error "eco: pins without an access point after three routes"
+    error "eco: pins without an access point after four routes"
 }
 
 set drc_report $flow_dir/reports/5_3_eco_drc.rpt
@@ -322,13 +387,31 @@ set route_args [list -output_drc $drc_report -verbose 1]
 route_patch $route_args
 
 set round 0
-while {[check_antennas -report_file $flow_dir/reports/5_3_antennas.rpt] && $round < $antenna_route_rounds} {
+while {[check_antennas -report_file $flow_dir/reports/5_3_antennas.rpt] && $round < $eco_antenna_rounds} {
     incr round
     repair_antennas $antenna_diode -ratio_margin $antenna_route_margin
     route_patch $route_args
 }
 set antenna_nets [check_antennas -report_file $flow_dir/reports/5_3_antennas.rpt]
 set violations   [router_violations $drc_report]
+
+# The incremental global route gives no guides to a new net whose pins
+# share one routing cell (run r015, probe), so every rerouted net with
+# two pins or more is checked for wires here: an open stops the stage.
+set open_nets {}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+    }
+    if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+        lappend open_nets $name
+    }
+}
+if {[llength $open_nets]} {
+    save_stage 5_3_eco_open.odb
+    error "eco: [llength $open_nets] rerouted nets have no wires, first [lrange $open_nets 0 9]"
+}
 
 # ==================================================================
 # Report

@@ -174,6 +174,11 @@ set antenna_route_rounds 3
 # unit_q[92] stayed 26% over after three rounds without it (run r009)
 set antenna_route_margin 10
 
+# The ECO stage repairs no antennas: a repair round reroutes the whole
+# block from the router's first iteration (67 minutes in run r013), which
+# the stage's patch route cannot afford. It reports what remains.
+set eco_antenna_rounds   0
+
 # Hold margin of the repair on the routed database, whose extracted
 # parasitics leave less to guess than the estimates of earlier stages
 set eco_hold_margin      0.05
