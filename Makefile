@@ -40,7 +40,7 @@ SRAM_LIBS     := $(foreach m,$(SRAM_MACROS),$(VIEWS_DIR)/$(m)_TT_1p8V_25C.lib)
 # Each stage adds its run time and peak memory to logs/runtime.txt
 STAGE          = mkdir -p $(FLOW_DIR)/logs && /usr/bin/time -f "$(1) %e s %M kB" -a -o $(FLOW_DIR)/logs/runtime.txt
 
-.PHONY: all skew-doc grepair ci ci-bench ci-coverage ci-flow ci-early ci-floorplan views synth floorplan macros pins pdn \
+.PHONY: all skew-doc grepair eco-route ci ci-bench ci-coverage ci-flow ci-early ci-floorplan views synth floorplan macros pins pdn \
         gplace plan scan place report clean-flow cts groute route final gds handoff signoff own-checks \
         check-clock-cts check-clock-route check-scan-shift check-fourstate check-floorplan clock-stages
 
@@ -179,12 +179,27 @@ $(FLOW_DIR)/5_2_route.odb: $(STAGE_SCRIPTS)
 	test -f $@
 
 # Clock offsets and timing repair on the routed database, which routes
-# its changes with the detailed router's thread count
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/names.tcl $(SCRIPTS)/eco.tcl $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
+# its changes with the detailed router's thread count. A detailed route
+# that stops on a pin without an access point records the pin and starts
+# again from the patch in a new session.
+ECO_ROUTE_ATTEMPTS ?= 4
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/names.tcl $(SCRIPTS)/eco.tcl \
+                         $(SCRIPTS)/eco_procs.tcl $(SCRIPTS)/eco_route.tcl $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
 	$(call STAGE,5_3_eco_extract) $(OPENROAD) $(SCRIPTS)/eco_extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco_extract.log
 	$(call STAGE,5_3_eco) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit $(SCRIPTS)/eco.tcl \
 	    2>&1 | tee $(FLOW_DIR)/logs/5_3_eco.log
-	test -f $@
+	$(MAKE) --no-print-directory eco-route
+
+eco-route:
+	attempt=1; \
+	until $(call STAGE,5_3_eco_route) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit $(SCRIPTS)/eco_route.tcl \
+	        2>&1 | tee $(FLOW_DIR)/logs/5_3_eco_route_$$attempt.log; do \
+	    grep -q '^eco: route again' $(FLOW_DIR)/logs/5_3_eco_route_$$attempt.log || exit 1; \
+	    test $$attempt -lt $(ECO_ROUTE_ATTEMPTS) || { echo "eco-route: pins without access after $$attempt routes"; exit 1; }; \
+	    attempt=$$((attempt + 1)); \
+	done
+	test -f $(FLOW_DIR)/5_3_eco.odb
 
 $(FLOW_DIR)/4_%.odb: $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
 	$(RUN_STAGE)

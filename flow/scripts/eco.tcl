@@ -9,6 +9,7 @@
 # routes the changes.
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
 package require json
 
 set ::clock_tree_built 1
@@ -229,21 +230,6 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
 global_connect
 
-# A net loses its wires and is handed to the incremental global route.
-# The router follows connection changes only, not a resized cell or a
-# destroyed wire, so one pin of the net is connected again.
-proc reroute_net {net} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
-    }
-}
-
 # Every net on a new, resized, moved or rewired instance, and every net
 # that lost an instance, loses its wires and is routed again
 set touched [dict create]
@@ -288,149 +274,13 @@ foreach name [dict keys $touched] {
 }
 puts "eco: $rerouted nets to route again"
 
-# The session's global router knows only the nets that it routes here, not
-# the wires of the rest, so its overflow says little. Its rip-up rounds on
-# the patch ran over 12 minutes without end (run r015), so they are cut to
-# a few and the patch's guides are taken as they stand; detailed routing
-# resolves the rest against the real wires.
-set eco_groute_args {-congestion_iterations 5 -allow_congestion -verbose}
 global_route -end_incremental {*}$eco_groute_args
 
-# ==================================================================
-# Detailed route and antennas
-# ==================================================================
+# Detailed routing runs in sessions of its own (eco_route.tcl), which
+# start from this patch
+set channel [open $flow_dir/5_3_eco_nets.txt w]
+puts $channel [join [dict keys $touched] \n]
+close $channel
+file delete $flow_dir/5_3_eco_pins.txt
+save_stage 5_3_eco_patch.odb
 
-proc router_violations {file} {
-    set channel [open $file]
-    set count [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-    return $count
-}
-
-# A pin beside a changed cell can lose its access point, and detailed
-# routing then stops with DRT-1231 on a net that no edit touched (run
-# r011); in run r015 these were RESET_B pins of unchanged flops under the
-# existing wires. Routing the nets of every neighbouring cell again doubled
-# the patch (run r014), so the neighbour rule is applied only around the
-# pins that the router names: the nets of the named cell and of every cell
-# within two rows of it lose their wires, and the router runs again. The
-# router's messages are teed into a string, since the error that stops it
-# carries only its number.
-proc neighbour_nets {inst reach} {
-    set box  [$inst getBBox]
-    set xlo  [expr {[$box xMin] - $reach}]
-    set xhi  [expr {[$box xMax] + $reach}]
-    set ylo  [expr {[$box yMin] - $reach}]
-    set yhi  [expr {[$box yMax] + $reach}]
-    set nets {}
-    foreach other [[ord::get_db_block] getInsts] {
-        set obox [$other getBBox]
-        if {[$obox xMax] < $xlo || [$obox xMin] > $xhi || [$obox yMax] < $ylo || [$obox yMin] > $yhi} {
-            continue
-        }
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK RESET}} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    return [dict values $nets]
-}
-
-proc route_patch {route_args} {
-    set block [ord::get_db_block]
-    # Two rows of sky130hd, in database units
-    set reach [expr {2 * 2720}]
-    for {set attempt 1} {$attempt <= 4} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$route_args} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-        if {![llength $pins]} {
-            error $message
-        }
-        global_route -start_incremental
-        set nets [dict create]
-        foreach {match pin} $pins {
-            set split [string last / $pin]
-            set name  [string range $pin 0 [expr {$split - 1}]]
-            set inst  [$block findInst $name]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst [string map {\\ ""} $name]]
-            }
-            if {$inst eq "NULL"} {
-                error "eco: no instance for pin $pin"
-            }
-            foreach net [neighbour_nets $inst $reach] {
-                dict set nets [$net getName] $net
-            }
-            puts "eco: no access point at $pin (attempt $attempt)"
-        }
-        dict for {name net} $nets {
-            if {[$net getNonDefaultRule] ne "NULL"} {
-                $net setNonDefaultRule NULL
-            }
-            reroute_net $net
-        }
-        puts "eco: [dict size $nets] nets around those pins routed again (attempt $attempt)"
-        global_route -end_incremental {*}$::eco_groute_args
-    }
-    error "eco: pins without an access point after four routes"
-}
-
-set drc_report $flow_dir/reports/5_3_eco_drc.rpt
-set route_args [list -output_drc $drc_report -verbose 1]
-route_patch $route_args
-
-set round 0
-while {[check_antennas -report_file $flow_dir/reports/5_3_antennas.rpt] && $round < $eco_antenna_rounds} {
-    incr round
-    repair_antennas $antenna_diode -ratio_margin $antenna_route_margin
-    route_patch $route_args
-}
-set antenna_nets [check_antennas -report_file $flow_dir/reports/5_3_antennas.rpt]
-set violations   [router_violations $drc_report]
-
-# The incremental global route gives no guides to a new net whose pins
-# share one routing cell (run r015, probe), so every rerouted net with
-# two pins or more is checked for wires here: an open stops the stage.
-set open_nets {}
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} {
-        continue
-    }
-    if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
-        lappend open_nets $name
-    }
-}
-if {[llength $open_nets]} {
-    save_stage 5_3_eco_open.odb
-    error "eco: [llength $open_nets] rerouted nets have no wires, first [lrange $open_nets 0 9]"
-}
-
-# ==================================================================
-# Report
-# ==================================================================
-
-# The database is saved before extraction, which rewrites the wires
-save_stage 5_3_eco.odb
-
-puts [format "%-34s %d" "nets routed again" $rerouted]
-puts [format "%-34s %d" "router violations" $violations]
-puts [format "%-34s %d" "antenna rounds" $round]
-puts [format "%-34s %d" "nets with antenna violations" $antenna_nets]
-
-foreach {corner rules} [list ss $rcx_rules_max ff $rcx_rules_min] {
-    extract_parasitics -ext_model_file $rules
-    write_spef $flow_dir/5_3_eco_after_$corner.spef
-}
-foreach corner {ss ff} {
-    read_spef -corner $corner $flow_dir/5_3_eco_after_$corner.spef
-}
-set report_stage 5_3_eco
-source [file join [file dirname [info script]] stage_report.tcl]

@@ -174,10 +174,12 @@ set antenna_route_rounds 3
 # unit_q[92] stayed 26% over after three rounds without it (run r009)
 set antenna_route_margin 10
 
-# The ECO stage repairs no antennas: a repair round reroutes the whole
-# block from the router's first iteration (67 minutes in run r013), which
-# the stage's patch route cannot afford. It reports what remains.
-set eco_antenna_rounds   0
+# The ECO session's global router knows only the nets that it routes, not
+# the wires of the rest, so its overflow says little. Its rip-up rounds on
+# the patch ran over 12 minutes without end (run r015), so they are cut to
+# a few and the patch's guides are taken as they stand. Detailed routing
+# resolves the rest against the real wires.
+set eco_groute_args      {-congestion_iterations 5 -allow_congestion -verbose}
 
 # Hold margin of the repair on the routed database, whose extracted
 # parasitics leave less to guess than the estimates of earlier stages

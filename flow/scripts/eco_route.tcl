@@ -1,0 +1,143 @@
+# ------------------------------------------------------------------
+# eco_route.tcl : detailed route of the ECO patch
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
+
+set ::clock_tree_built 1
+load_stage 5_3_eco_patch.odb
+
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+set channel [open $flow_dir/5_3_eco_nets.txt]
+set rerouted [split [string trim [read $channel]] \n]
+close $channel
+
+# ==================================================================
+# Detailed route
+# ==================================================================
+
+# A pin beside a changed cell can lose its access point, and detailed
+# routing then stops with DRT-1231 on a net that no edit touched (run
+# r011). In run r015 it was the RESET_B pin of an unchanged flop. Routing
+# the nets of every neighbouring cell again doubled the patch (run r014),
+# so only the nets of the cells within two rows of each pin that the
+# router names lose their wires, and the router starts again. A stopped
+# router leaves the database without the wires that it had taken in (run
+# r015: the patch saved after it lost 38 of 166 MB, and a second call
+# routed the block from scratch), so each attempt starts from the patch
+# as eco.tcl saved it, with every pin named so far. The router's messages
+# are teed into a string, since the error that stops it carries only its
+# number.
+set pins_file $flow_dir/5_3_eco_pins.txt
+set pins {}
+if {[file exists $pins_file]} {
+    set channel [open $pins_file]
+    set pins [split [string trim [read $channel]] \n]
+    close $channel
+}
+if {[llength $pins]} {
+    global_route -start_incremental
+    # Two rows of sky130hd, in database units
+    set reach [expr {2 * 2720}]
+    set nets [dict create]
+    foreach pin $pins {
+        set split [string last / $pin]
+        set name  [string range $pin 0 [expr {$split - 1}]]
+        set inst  [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: no instance for pin $pin"
+        }
+        foreach net [neighbour_nets $inst $reach] {
+            dict set nets [$net getName] $net
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+        reroute_net $net
+        lappend rerouted $name
+    }
+    global_route -end_incremental {*}$eco_groute_args
+    puts "eco: [dict size $nets] nets around [llength $pins] pins without access routed again"
+}
+
+set drc_report $flow_dir/reports/5_3_eco_drc.rpt
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+set log [utl::teeStringEnd]
+
+if {$failed} {
+    set named [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![llength $named]} {
+        error $message
+    }
+    set channel [open $pins_file a]
+    foreach {match pin} $named {
+        puts $channel $pin
+    }
+    close $channel
+    puts "eco: route again, [expr {[llength $named] / 2}] pins without access"
+    exit 1
+}
+
+# ==================================================================
+# Checks
+# ==================================================================
+
+proc router_violations {file} {
+    set channel [open $file]
+    set count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+set violations   [router_violations $drc_report]
+
+# Antennas are reported, not repaired: a repair round routes the whole
+# block again from the router's first iteration (67 minutes in run r013)
+set antenna_nets [check_antennas -report_file $flow_dir/reports/5_3_antennas.rpt]
+
+# The incremental global route gives no guides to a new net whose pins
+# share one routing cell (run r015, probe), so every rerouted net with
+# two pins or more is checked for wires here. An open stops the stage.
+set open_nets {}
+foreach name $rerouted {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+    }
+    if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+        lappend open_nets $name
+    }
+}
+if {[llength $open_nets]} {
+    save_stage 5_3_eco_open.odb
+    error "eco: [llength $open_nets] rerouted nets have no wires, first [lrange $open_nets 0 9]"
+}
+
+# ==================================================================
+# Report
+# ==================================================================
+
+# The database is saved before extraction, which rewrites the wires
+save_stage 5_3_eco.odb
+
+puts [format "%-34s %d" "nets routed again" [llength [lsort -unique $rerouted]]]
+puts [format "%-34s %d" "router violations" $violations]
+puts [format "%-34s %d" "nets with antenna violations" $antenna_nets]
+
+foreach {corner rules} [list ss $rcx_rules_max ff $rcx_rules_min] {
+    extract_parasitics -ext_model_file $rules
+    write_spef $flow_dir/5_3_eco_after_$corner.spef
+}
+foreach corner {ss ff} {
+    read_spef -corner $corner $flow_dir/5_3_eco_after_$corner.spef
+}
+set report_stage 5_3_eco
+source [file join [file dirname [info script]] stage_report.tcl]
