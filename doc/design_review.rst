@@ -446,3 +446,22 @@ findings are listed below.
        late word 0 once the chirp's predistortion is shown to be unaffected.
      - Bench run ``test=short_chirps`` fails with two errors at this
        boundary (run r014), and the finding is open.
+   * - 35
+     - The reset trials of ``test=resets`` interrupt ring requests at both
+       handshake toggle parities, but either reset clears both toggles
+       (the handshake reset is rst_n and the other domain's reset), and the
+       filler read that sets the parity ran in all 460 trials of seed 1. So
+       every interrupted request meets the same parity, and the second
+       pass only varies the alignment of clk_ring to clk_smp.
+     - Minor (bench)
+     - Open. The trials are to reach the second parity without a reset
+       between, which changes the sequence that the design sees.
+     - None yet. Found by reading the bench against the RTL's handshake
+       (bench timing trials after run r015).
+   * - 36
+     - Link frames after the last one that a case expects (in the case's
+       tail) are ignored by the bench rather than compared or counted.
+     - Minor (bench)
+     - Open. Such frames are to be counted and checked against the
+       model's tail.
+     - None yet. Found in the same reading.

@@ -198,3 +198,16 @@ reach.
      - 0 (3 antenna nets)
      - -
      - 1,042,785
+   * - r015 ECO route
+     - 4c49ce8, 69502d1
+     - ECO stage on the routed database of r013: incremental global route
+       in under a minute, detailed route of the whole block started in new
+       sessions after DRT-1231 (three pins, all flop reset pins), not
+       finished in the session
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
