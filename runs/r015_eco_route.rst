@@ -123,11 +123,16 @@ then stopped on two further pins::
     [ERROR DRT-1231] Pin u_nco/shadow5\[10\]$_DFFE_PN0P_/RESET_B does not have access point
     [ERROR DRT-1231] Pin u_cic2/block_index\[1\]$_DFFE_PN0P_/RESET_B does not have access point
 
-The third attempt was running when the session ended. Every pin named so
-far is the reset pin of an unchanged flop with an asynchronous reset. The
-next step is to find whether their reset nets are among the nets that
-repair_design buffered, and to hand the neighbourhoods of all such pins to
-the first attempt, rather than one route of 16 minutes for each.
+Every pin named so far is the reset pin (RESET_B) of an unchanged
+sdfrtp_1 scan flop. The two later ones sit on reset nets that no edit
+touched and that kept their wires in the patch (net1036 with 23 loads,
+rst_smp_sync_n_fanout0_2_96_net with 33), so the router had ripped them up
+itself. The router computes access points for every instance in both the
+route stage and the ECO stage (464 unique patterns, 4,640 pins). A trial
+that called pin_access before the route, from the patch without the named
+neighbourhoods, stopped on the first pin again at 70% of the first
+iteration, so that call was not kept. The session ended there. The cause of the lost access points, and a way
+to name such pins before the first route, are open.
 
 5. Global route capacity
 ========================
