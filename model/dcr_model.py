@@ -184,14 +184,14 @@ def simulate(case, timing=TIMING_BUDGET):
 
     loop.advance(run_end)
 
-    # link frames within the ADC span
+    # link frames of every block that ends before the end of the run
     streams = [fir(cic(mixed[k]), taps) for k in range(10)]
     beats = []
     chirp_of_block = {}
     for chirp in chirps:
         for b in range(chirp["first_block"], chirp["last_block"] + 1):
             chirp_of_block[b] = chirp
-    link_blocks = range(chirps[0]["first_block"], (adc_end - base) // BLOCK)
+    link_blocks = range(chirps[0]["first_block"], (run_end - base) // BLOCK)
     for b in link_blocks:
         chirp = chirp_of_block[b]
         j = min(b - chirp["first_block"], BLOCK_INDEX_LIMIT)
