@@ -255,6 +255,11 @@ module bolsena_dcr_tb;
   int          link_ptr         = 0;
   int          link_lines       = 0;
   int          link_mismatches  = 0;
+  longint      link_tail_sample = 0;
+  longint      link_end_sample  = 0;
+  int          link_tail_frames = 0;
+  int          link_extra       = 0;
+  bit          link_past_end    = 1'b0;
 
   // channel 0 capture, by chirp number modulo 4 and block index
   logic [31:0] cap_word  [4][CAPTURES];
@@ -302,8 +307,15 @@ module bolsena_dcr_tb;
   logic [7:0]  log_status [64];
   logic [31:0] log_data   [64];
   bit          req_started     = 1'b0;
-  int          access_count    = 0;
   event        resp_byte;
+
+  // Either reset clears both handshake toggles, and every request answered
+  // 0x00 to 0x02 has flipped them once, so their parity is that of such
+  // answers since the last reset. A request counts in the reset epoch in
+  // which its last byte was driven.
+  int          handshake_count = 0;
+  int          reset_epoch     = 0;
+  int          request_epoch   = 0;
 
   // ==========================================================================
   // Case files
@@ -494,8 +506,20 @@ module bolsena_dcr_tb;
       fail($sformatf("chirp_addr %h chirp_wdata %h while chirp_strobe is low", chirp_addr, chirp_wdata));
   endfunction
 
+  // stream sample that ends a frame's block, from its chirp's ramp start
+  function automatic longint frame_block_end(input logic [15:0] chirp_no, input logic [15:0] block);
+    longint first;
+    for (int i = 0; i < ramp_ptr; i++)
+      if (ramp_accepted[i] && ramp_chirp_no[i] % 65536 == int'(chirp_no)) begin
+        first = ramp_at[i] + 48;
+        return first + 15 - first % 16 + 16 * longint'(block);
+      end
+    return -1;
+  endfunction
+
   function automatic void frame_done();
     logic [63:0] header;
+    longint      block_end;
     longint      gap;
     int          missing;
     int          slot;
@@ -554,10 +578,24 @@ module bolsena_dcr_tb;
       cap_valid[slot][capture_index(block)] = 1'b1;
     end
 
-    // case comparison
+    // case comparison, up to the last block that ends inside the case
     if (link_cmp_on && !link_cmp_started && chirp_no == 16'd1 && block == 16'd0)
       link_cmp_started = 1'b1;
-    if (link_cmp_on && link_cmp_started && link_ptr < link_lines) begin
+    if (!link_cmp_on || !link_cmp_started)
+      return;
+    block_end = frame_block_end(chirp_no, block);
+    if (block_end < 0)
+      fail($sformatf("link frame of chirp %0d block %0d, a chirp that no ramp start of the case began", chirp_no,
+                     block));
+    else if (block_end >= link_end_sample)
+      link_past_end = 1'b1;
+    else if (link_ptr >= link_lines) begin
+      link_extra++;
+      if (link_extra <= 8)
+        fail($sformatf("link frame of chirp %0d block %0d ends at sample %0d inside the case, beyond the %0d expected frames",
+                       chirp_no, block, block_end, link_lines / 3));
+    end
+    else begin
       for (int b = 0; b < 3; b++)
         if (beat_hold[b] != link_mem[link_ptr + b]) begin
           link_mismatches++;
@@ -565,6 +603,8 @@ module bolsena_dcr_tb;
             fail($sformatf("link frame %0d beat %0d: got %h expected %h", link_ptr / 3, b,
                            beat_hold[b], link_mem[link_ptr + b]));
         end
+      if (block_end >= link_tail_sample)
+        link_tail_frames++;
       link_ptr += 3;
     end
   endfunction
@@ -773,6 +813,11 @@ module bolsena_dcr_tb;
   // Ring clock: response monitor
   // ==========================================================================
 
+  always @(negedge rst_smp_n or negedge rst_ring_n) begin : handshake_clear
+    reset_epoch++;
+    handshake_count = 0;
+  end
+
   always @(posedge clk_ring) begin : ring_clock
     ring_edges++;
     ring_edge_smp = edge_count;
@@ -813,6 +858,8 @@ module bolsena_dcr_tb;
             log_first[resp_total % 64]  = resp_bytes[0];
             log_status[resp_total % 64] = resp_status;
             log_data[resp_total % 64]   = resp_data;
+            if (resp_status != ST_RESET && request_epoch == reset_epoch)
+              handshake_count++;
             resp_total++;
           end
           resp_len = 0;
@@ -845,8 +892,10 @@ module bolsena_dcr_tb;
         req_first_edge = edge_count;
         req_started    = 1'b1;
       end
-      if (i == length - 1)
+      if (i == length - 1) begin
         req_last_edge = ring_edges + 1;
+        request_epoch = reset_epoch;
+      end
       ring_in_frame = 1'b1;
       ring_in_data  = frame_bytes[i];
     end
@@ -857,7 +906,6 @@ module bolsena_dcr_tb;
       ring_open_first = frame_bytes[0];
       ring_open       = 1'b1;
     end
-    access_count++;
   endtask
 
   task automatic ring_send(input bit write, input logic [15:0] address, input logic [31:0] data,
@@ -1259,6 +1307,7 @@ module bolsena_dcr_tb;
     bit          ok;
     longint      first_ramp;
     longint      end_sample;
+    longint      limit_edge;
     bit          sums_listed [2];
 
     case_load(name, ok);
@@ -1289,9 +1338,15 @@ module bolsena_dcr_tb;
       fail($sformatf("case %s: first ramp offset %0d, not 0", name, ramps_mem[0][27:0]));
     adc_base = first_ramp + 48;
     adc_mode = ADC_CASE;
+    end_sample = adc_base + adc_count + longint'(meta_mem[1]);
     link_ptr         = 0;
     link_mismatches  = 0;
     link_cmp_started = 1'b0;
+    link_tail_sample = adc_base + adc_count;
+    link_end_sample  = end_sample;
+    link_tail_frames = 0;
+    link_extra       = 0;
+    link_past_end    = 1'b0;
     link_cmp_on      = meta_mem[2][0];
     max_gap          = 0;
 
@@ -1301,9 +1356,16 @@ module bolsena_dcr_tb;
       fork
         history_watch();
       join_none
-    end_sample = adc_base + adc_count + longint'(meta_mem[1]);
     wait_samples(end_sample - stream);
     wait (history_done);
+
+    // The frames of the last blocks leave the FIR and link after the case
+    // ends. Comparison stops at the first frame of a block after the end.
+    limit_edge = edge_count + 400;
+    while (link_cmp_on && !link_past_end && edge_count < limit_edge)
+      @(posedge clk_smp);
+    if (link_cmp_on && !link_past_end)
+      fail($sformatf("case %s: no frame of a block after the case's end within 400 cycles", name));
     link_cmp_on  = 1'b0;
     chirp_cmp_on = 1'b0;
 
@@ -1314,7 +1376,8 @@ module bolsena_dcr_tb;
       else if (link_ptr < link_lines)
         fail($sformatf("case %s: %0d of %0d expected frames seen", name, link_ptr / 3, link_lines / 3));
       else
-        note($sformatf("case %s: %0d frames compared, %0d mismatches", name, link_lines / 3, link_mismatches));
+        note($sformatf("case %s: %0d frames compared, %0d of them in the tail, %0d mismatches, %0d beyond the expected",
+                       name, link_lines / 3, link_tail_frames, link_mismatches, link_extra));
     end
     if (meta_mem[2][1]) begin
       if (chirp_ptr < chirp_lines)
@@ -2321,6 +2384,8 @@ module bolsena_dcr_tb;
   int          take_dropped    = 0;
   int          take_performed  = 0;
   int          take_open       = 0;
+  int          parity_trials [3][2] = '{'{0, 0}, '{0, 0}, '{0, 0}};
+  string       reset_name [3]       = '{"rst_ring_n", "rst_smp_n", "rst_smp_n and rst_ring_n"};
 
   task automatic pulse_reset(input int kind, input real hold_ns);
     if (kind != RESET_SMP) begin
@@ -2390,8 +2455,14 @@ module bolsena_dcr_tb;
     string       where;
     string       rule;
 
-    if (access_count % 2 != parity)
+    // handshake parity, set by a filler read
+    if (handshake_count % 2 != parity)
       reg_read(A_ID, unused);
+    if (handshake_count % 2 != parity)
+      fail($sformatf("reset trial meant for handshake parity %0d starts at %0d answered requests", parity,
+                     handshake_count));
+    parity_trials[kind][handshake_count % 2]++;
+
     old_value = if_word_now;
     new_value = rnd();
     profile   = offset % 8;
@@ -2684,6 +2755,14 @@ module bolsena_dcr_tb;
                    sweep_runs, length + 1, sweep_lost, sweep_error, resp_cut));
     note($sformatf("unanswered after rst_ring_n: %0d dropped before edge 3, %0d performed after edge 4, %0d between",
                    take_dropped, take_performed, take_open));
+    for (int kind = RESET_RING; kind <= RESET_BOTH; kind++) begin
+      if (parity_trials[kind][0] + parity_trials[kind][1] == 0)
+        continue;
+      note($sformatf("%s trials: %0d at even handshake parity, %0d at odd", reset_name[kind],
+                     parity_trials[kind][0], parity_trials[kind][1]));
+      if (parity_trials[kind][0] == 0 || parity_trials[kind][1] == 0)
+        fail($sformatf("%s trials met one handshake parity only", reset_name[kind]));
+    end
 
     // requests whose bytes meet the release of rst_smp_n
     for (int start = -6; start <= 5; start++)
