@@ -454,14 +454,25 @@ findings are listed below.
        every interrupted request meets the same parity, and the second
        pass only varies the alignment of clk_ring to clk_smp.
      - Minor (bench)
-     - Open. The trials are to reach the second parity without a reset
-       between, which changes the sequence that the design sees.
-     - None yet. Found by reading the bench against the RTL's handshake
-       (bench timing trials after run r015).
+     - Fixed in the bench. The filler read of each trial follows the
+       requests answered 0x00 to 0x02 since the last reset, whose count
+       gives the toggles' parity, so half of the trials interrupt a request
+       at odd parity. The run prints the trials at each parity for each
+       reset and fails if a reset meets one parity only.
+     - Bench runs ``test=resets,seed=1`` (rst_ring_n 115 trials at even
+       parity and 115 at odd, rst_smp_n 58 and 57, both resets 58 and 57)
+       and ``test=resets,seed=2`` (rst_ring_n 116 and 114, rst_smp_n 116
+       and 114), both passing on commit d79eebd.
    * - 36
      - Link frames after the last one that a case expects (in the case's
        tail) are ignored by the bench rather than compared or counted.
      - Minor (bench)
-     - Open. Such frames are to be counted and checked against the
-       model's tail.
-     - None yet. Found in the same reading.
+     - Fixed in the bench and the cases. The model lists the frame of every
+       block that ends before the end of the case, tail included, and the
+       bench compares each frame whose block ends inside the case up to the
+       first frame after the end. A frame beyond the list is an error.
+     - Every case run on commit d79eebd, without a mismatch or an extra
+       frame: ``test=workload`` compares 6,026 frames (906 in the tail),
+       ``test=profiles`` 1,028 (4), ``test=long_chirp`` 2,954 (906),
+       ``test=interruptions`` 3,983 of chirp_lengths (469) and
+       ``test=short_chirps`` 5,622 (500).
