@@ -19,18 +19,19 @@ close $channel
 # Detailed route
 # ==================================================================
 
-# A pin beside a changed cell can lose its access point, and detailed
-# routing then stops with DRT-1231 on a net that no edit touched (run
-# r011). In run r015 it was the RESET_B pin of an unchanged flop. Routing
-# the nets of every neighbouring cell again doubled the patch (run r014),
-# so only the nets of the cells within two rows of each pin that the
-# router names lose their wires, and the router starts again. A stopped
+# The router stops with DRT-1231 when a kept wire of a net meets one of
+# the net's pins on a worker's edge and none of the pin's access points
+# lies inside that worker (run r016: the three RESET_B pins named in run
+# r015 were all of this kind; boundary_pin_nets in eco_procs.tcl). Such
+# nets lose their wires before the route, so the router draws them to the
+# access points of this session's pin access. A pin that the router still
+# names is written to 5_3_eco_pins.txt, the nets of the cells within two
+# rows of it lose their wires too, and the route starts again. A stopped
 # router leaves the database without the wires that it had taken in (run
 # r015: the patch saved after it lost 38 of 166 MB, and a second call
 # routed the block from scratch), so each attempt starts from the patch
-# as eco.tcl saved it, with every pin named so far. The router's messages
-# are teed into a string, since the error that stops it carries only its
-# number.
+# as eco.tcl saved it. The router's messages are teed into a string,
+# since the error that stops it carries only its number.
 set pins_file $flow_dir/5_3_eco_pins.txt
 set pins {}
 if {[file exists $pins_file]} {
@@ -38,34 +39,39 @@ if {[file exists $pins_file]} {
     set pins [split [string trim [read $channel]] \n]
     close $channel
 }
-if {[llength $pins]} {
-    global_route -start_incremental
-    # Two rows of sky130hd, in database units
-    set reach [expr {2 * 2720}]
-    set nets [dict create]
-    foreach pin $pins {
-        set split [string last / $pin]
-        set name  [string range $pin 0 [expr {$split - 1}]]
-        set inst  [$block findInst $name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ ""} $name]]
-        }
-        if {$inst eq "NULL"} {
-            error "eco: no instance for pin $pin"
-        }
-        foreach net [neighbour_nets $inst $reach] {
-            dict set nets [$net getName] $net
-        }
+set nets [dict create]
+foreach net [boundary_pin_nets $block] {
+    dict set nets [$net getName] $net
+}
+set edge_nets [dict size $nets]
+# Two rows of sky130hd, in database units
+set reach [expr {2 * 2720}]
+foreach pin $pins {
+    set split [string last / $pin]
+    set name  [string range $pin 0 [expr {$split - 1}]]
+    set inst  [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $name]]
     }
+    if {$inst eq "NULL"} {
+        error "eco: no instance for pin $pin"
+    }
+    foreach net [neighbour_nets $inst $reach] {
+        dict set nets [$net getName] $net
+    }
+}
+if {[dict size $nets]} {
+    global_route -start_incremental
     dict for {name net} $nets {
         if {[$net getNonDefaultRule] ne "NULL"} {
             $net setNonDefaultRule NULL
+            puts "eco: $name routed again on the default rule"
         }
         reroute_net $net
         lappend rerouted $name
     }
     global_route -end_incremental {*}$eco_groute_args
-    puts "eco: [dict size $nets] nets around [llength $pins] pins without access routed again"
+    puts "eco: $edge_nets nets with a pin on a worker edge and [expr {[dict size $nets] - $edge_nets}] more around [llength $pins] named pins routed again"
 }
 
 set drc_report $flow_dir/reports/5_3_eco_drc.rpt
