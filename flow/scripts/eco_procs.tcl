@@ -44,25 +44,20 @@ proc neighbour_nets {inst reach} {
 # detailed-routing worker's box can end. The router finds a pin of a
 # routed net from the wire ends inside a worker's box, and stops with
 # DRT-1231 when none of the pin's access points lies in that box. A wire
-# that runs along a sdfrtp_1 RESET_B pin to its far end, on a routing cell
-# line that is a worker edge, does exactly that in the first iteration of
-# an incremental route (run r016: the three pins named in run r015 all
-# ended on such a line, 10.12 um into the cell). Worker boxes span seven
-# routing cells, offset by 0, -2 and -5 cells in turn, so their edges lie
-# on lines 0, 2 and 5 modulo 7.
+# that runs along a sdfrtp_1 RESET_B pin to its far end, on a routing-cell
+# line that is a worker's edge, does exactly that (run r016: four pins, all
+# 10.12 um into the cell). Worker boxes span seven routing cells, and
+# their offset changes from one iteration to the next, so every line of
+# the routing-cell grid counts.
 proc boundary_pin_nets {block} {
     set grid [$block getGCellGrid]
     set edges_x [dict create]
     set edges_y [dict create]
-    set index 0
     foreach x [$grid getGridX] {
-        if {($index % 7) in {0 2 5}} { dict set edges_x $x 1 }
-        incr index
+        dict set edges_x $x 1
     }
-    set index 0
     foreach y [$grid getGridY] {
-        if {($index % 7) in {0 2 5}} { dict set edges_y $y 1 }
-        incr index
+        dict set edges_y $y 1
     }
     set decoder [odb::dbWireDecoder]
     set found {}
