@@ -62,11 +62,9 @@ foreach pin $pins {
 }
 if {[dict size $nets]} {
     global_route -start_incremental
+    # No pin moves here, so the global router keeps every net's guides,
+    # and a clock net keeps its wide rule
     dict for {name net} $nets {
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            $net setNonDefaultRule NULL
-            puts "eco: $name routed again on the default rule"
-        }
         reroute_net $net
         lappend rerouted $name
     }
