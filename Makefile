@@ -183,6 +183,8 @@ $(FLOW_DIR)/5_2_route.odb: $(STAGE_SCRIPTS)
 # that stops on a pin without an access point records the pin and starts
 # again from the patch in a new session.
 ECO_ROUTE_ATTEMPTS ?= 4
+# ECO_ROUTE_FROM=5_3_eco_open.odb in the environment routes again from a
+# route that stopped on open nets
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/names.tcl $(SCRIPTS)/eco.tcl \
                          $(SCRIPTS)/eco_procs.tcl $(SCRIPTS)/eco_route.tcl $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl

@@ -93,3 +93,42 @@ proc boundary_pin_nets {block} {
     }
     return $found
 }
+
+# Guides over the routing cells of a net's pin box, on li1 and every
+# routing layer, each open to the layer above. The incremental global
+# route left some nets that the repairs split with no guides at all
+# (run r016: 30 nets of 13 pins or fewer, up to 0.8 mm long), and the
+# detailed router does not route a net without guides.
+proc add_box_guides {net layers} {
+    set grid  [[ord::get_db_block] getGCellGrid]
+    set xs    [$grid getGridX]
+    set ys    [$grid getGridY]
+    set die   [[ord::get_db_block] getDieArea]
+    set first 1
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        if {$first} {
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] xlo ylo xhi yhi
+            set first 0
+        } else {
+            set xlo [expr {min($xlo, [$box xMin])}]
+            set ylo [expr {min($ylo, [$box yMin])}]
+            set xhi [expr {max($xhi, [$box xMax])}]
+            set yhi [expr {max($yhi, [$box yMax])}]
+        }
+    }
+    set x0 [lindex $xs 0]
+    foreach x $xs { if {$x <= $xlo} { set x0 $x } }
+    set x1 [$die xMax]
+    foreach x [lreverse $xs] { if {$x >= $xhi} { set x1 $x } }
+    set y0 [lindex $ys 0]
+    foreach y $ys { if {$y <= $ylo} { set y0 $y } }
+    set y1 [$die yMax]
+    foreach y [lreverse $ys] { if {$y >= $yhi} { set y1 $y } }
+    set rect [odb::Rect]
+    $rect init $x0 $y0 $x1 $y1
+    set tech [[ord::get_db] getTech]
+    foreach name $layers above [concat [lrange $layers 1 end] [lindex $layers end]] {
+        odb::dbGuide_create $net [$tech findLayer $name] [$tech findLayer $above] $rect 0
+    }
+}

@@ -5,8 +5,15 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
 
+# The route starts from the patch, or, with ECO_ROUTE_FROM, from the
+# database of an earlier route that stopped on open nets
 set ::clock_tree_built 1
-load_stage 5_3_eco_patch.odb
+set resume [expr {[info exists ::env(ECO_ROUTE_FROM)] && $::env(ECO_ROUTE_FROM) ne ""}]
+if {$resume} {
+    load_stage $::env(ECO_ROUTE_FROM)
+} else {
+    load_stage 5_3_eco_patch.odb
+}
 
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -72,6 +79,20 @@ if {[dict size $nets]} {
     puts "eco: $edge_nets nets with a pin on a worker edge and [expr {[dict size $nets] - $edge_nets}] more around [llength $pins] named pins routed again"
 }
 
+# Rerouted nets without guides and wires
+set guide_nets 0
+foreach name $rerouted {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+    }
+    if {[$net getITermCount] > 1 && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+        add_box_guides $net [list li1 met1 met2 met3 met4]
+        incr guide_nets
+    }
+}
+puts "eco: $guide_nets nets without guides given box guides"
+
 set drc_report $flow_dir/reports/5_3_eco_drc.rpt
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
@@ -101,10 +122,16 @@ proc router_violations {file} {
     close $channel
     return $count
 }
-set violations   [router_violations $drc_report]
 
-# Antennas are reported, not repaired: a repair round routes the whole
-# block again from the router's first iteration (67 minutes in run r013)
+# The rerouted nets come back without the route stage's diodes (run
+# r016: 70 nets over), so one repair round follows, as in the route stage
+set antenna_rounds 0
+while {[check_antennas -report_file $flow_dir/reports/5_3_antennas.rpt] && $antenna_rounds < $eco_antenna_rounds} {
+    incr antenna_rounds
+    repair_antennas $antenna_diode -ratio_margin $antenna_route_margin
+    detailed_route -output_drc $drc_report -verbose 1
+}
+set violations   [router_violations $drc_report]
 set antenna_nets [check_antennas -report_file $flow_dir/reports/5_3_antennas.rpt]
 
 # The incremental global route gives no guides to a new net whose pins

@@ -180,6 +180,7 @@ set antenna_route_margin 10
 # a few and the patch's guides are taken as they stand. Detailed routing
 # resolves the rest against the real wires.
 set eco_groute_args      {-congestion_iterations 5 -allow_congestion -verbose}
+set eco_antenna_rounds   1
 
 # Hold margin of the repair on the routed database, whose extracted
 # parasitics leave less to guess than the estimates of earlier stages
