@@ -104,6 +104,8 @@ module dcr_coef_store (
   logic [7:0]  estimator_addr;
   logic        estimator_commit;
   logic [3:0]  estimator_set;
+  logic        estimator_written;
+  logic        fit_commit;
   logic        writer_busy;
   logic [7:0]  writer_addr;
   logic        ring_pending;
@@ -114,14 +116,21 @@ module dcr_coef_store (
   // The loader owns the port from the ramp start to its last write
   assign loader_holds  = ramp_pulse | load_run;
   assign use_loader    = load_read | load_write;
-  assign use_estimator = ~loader_holds & corr_en & estimator_pending & cs_req;
-  assign use_writer    = ~loader_holds & ~use_estimator & writer_busy;
+  assign use_estimator = ~loader_holds & corr_en & estimator_pending & cs_req & ~estimator_written;
+  assign use_writer    = ~loader_holds & ~use_estimator & (writer_busy | fit_commit);
   assign use_ring      = ~loader_holds & ~use_estimator & ~use_writer & ring_pending;
 
-  assign cs_gnt = use_estimator;
+  // A fit commits in the cycle after its word 13 write, and the chirp writer
+  // reads word 0 in that same cycle, so that a ramp start which finds the set
+  // committed sees word 0 within four cycles. A ramp start or a clear of
+  // CORR_EN in that cycle refuses the commit, and the request stays open until
+  // the fit is aborted or writes word 13 again after the load.
+  assign fit_commit = estimator_written & ~loader_holds & corr_en;
 
-  assign commit     = (use_estimator & estimator_commit) | (use_ring & ring_commit);
-  assign commit_set = use_estimator ? estimator_set : ring_set;
+  assign cs_gnt = (use_estimator & ~estimator_commit) | fit_commit;
+
+  assign commit     = fit_commit | (use_ring & ring_commit);
+  assign commit_set = fit_commit ? estimator_set : ring_set;
 
   // ==========================================================================
   // SRAM port
@@ -244,11 +253,13 @@ module dcr_coef_store (
       estimator_addr    <= 8'd0;
       estimator_commit  <= 1'b0;
       estimator_set     <= 4'd0;
+      estimator_written <= 1'b0;
     end else begin
       estimator_pending <= cs_req & ~cs_gnt;
       estimator_addr    <= word_address(estimator_slot, cs_word);
       estimator_commit  <= cs_we & ~cs_snap & (cs_word == LAST_WORD);
       estimator_set     <= {cs_profile, estimator_bank};
+      estimator_written <= use_estimator & estimator_commit;
     end
   end
 
@@ -320,7 +331,8 @@ module dcr_coef_store (
   // ==========================================================================
 
   // Words 0 to 7 of each committed set are read in order. One further
-  // commit waits in the queue while a set is being sent.
+  // commit waits in the queue while a set is being sent. An idle writer is
+  // pointed at word 0 during a fit's word 13 write, ready for the commit cycle.
   logic [2:0] writer_profile;
   logic [2:0] writer_word;
   logic       queue_valid;
@@ -342,7 +354,7 @@ module dcr_coef_store (
       if (commit && writer_busy) begin
         queue_valid <= 1'b1;
         queue_set   <= commit_set;
-      end else if (commit || (use_writer && writer_word == LAST_CHIRP && queue_valid)) begin
+      end else if ((commit && !fit_commit) || (use_writer && writer_word == LAST_CHIRP && queue_valid)) begin
         writer_busy    <= 1'b1;
         writer_profile <= next_set[3:1];
         writer_word    <= 3'd0;
@@ -352,6 +364,10 @@ module dcr_coef_store (
         writer_busy <= (writer_word != LAST_CHIRP);
         writer_word <= writer_word + 3'd1;
         writer_addr <= writer_addr + 8'd1;
+      end else if (use_estimator && estimator_commit && !writer_busy) begin
+        writer_profile <= estimator_set[3:1];
+        writer_word    <= 3'd0;
+        writer_addr    <= word_address({1'b0, estimator_set}, 4'd0);
       end
     end
   end
