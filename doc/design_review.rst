@@ -441,11 +441,20 @@ findings are listed below.
        four cycles before word 0 and word 0 within four cycles of the
        pulse.
      - Minor
-     - Open. The RTL is frozen; either the commit is to be refused one cycle
-       earlier, or the interface is to state the five-cycle boundary and the
-       late word 0 once the chirp's predistortion is shown to be unaffected.
-     - Bench run ``test=short_chirps`` fails with two errors at this
-       boundary (run r014), and the finding is open.
+     - Fixed in the RTL. The store commits a fit in the cycle after its
+       word 13 write, and only if no ramp start is accepted and CORR_EN is
+       still set in that cycle. An idle chirp writer reads word 0 in the
+       commit cycle, so a ramp start from four cycles before word 0 finds the
+       set committed and word 0 follows within four cycles. A refused commit
+       leaves the store unchanged, and the fit is aborted or writes word 13
+       again after the load.
+     - Bench runs ``test=short_chirps`` and ``test=interruptions`` pass on
+       commit a2fc6a9. The sweep aborts the fit up to five cycles before
+       word 0 and finds the set committed from four cycles before it. The idle
+       fits abort up to five cycles before word 0, and a clear of CORR_EN in
+       the commit cycle leaves the commit standing while one a cycle earlier
+       aborts the fit. The run failed with two errors at this boundary before
+       the fix (run r014).
    * - 35
      - The reset trials of ``test=resets`` interrupt ring requests at both
        handshake toggle parities, but either reset clears both toggles
