@@ -39,3 +39,57 @@ proc neighbour_nets {inst reach} {
     }
     return [dict values $nets]
 }
+
+# Nets whose kept wires meet one of their own pins on a line where a
+# detailed-routing worker's box can end. The router finds a pin of a
+# routed net from the wire ends inside a worker's box, and stops with
+# DRT-1231 when none of the pin's access points lies in that box. A wire
+# that runs along a sdfrtp_1 RESET_B pin to its far end, on a routing-cell
+# line that is a worker's edge, does exactly that (run r016: four pins, all
+# 10.12 um into the cell). Worker boxes span seven routing cells, and
+# their offset changes from one iteration to the next, so every line of
+# the routing-cell grid counts.
+proc boundary_pin_nets {block} {
+    set grid [$block getGCellGrid]
+    set edges_x [dict create]
+    set edges_y [dict create]
+    foreach x [$grid getGridX] {
+        dict set edges_x $x 1
+    }
+    foreach y [$grid getGridY] {
+        dict set edges_y $y 1
+    }
+    set decoder [odb::dbWireDecoder]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} { continue }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} { continue }
+        set points {}
+        $decoder begin $wire
+        while {1} {
+            set op [$decoder next]
+            if {$op == $::odb::dbWireDecoder_END_DECODE} { break }
+            if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+                lassign [$decoder getPoint] x y
+                if {[dict exists $edges_x $x] || [dict exists $edges_y $y]} {
+                    lappend points $x $y
+                }
+            }
+        }
+        if {![llength $points]} { continue }
+        set hit 0
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            foreach {x y} $points {
+                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    set hit 1
+                    break
+                }
+            }
+            if {$hit} { break }
+        }
+        if {$hit} { lappend found $net }
+    }
+    return $found
+}
