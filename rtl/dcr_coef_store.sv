@@ -112,24 +112,29 @@ module dcr_coef_store (
   logic [7:0]  ring_port_addr;
   logic        ring_commit;
   logic [3:0]  ring_set;
+  logic        ring_written;
+  logic        ring_release;
 
   // The loader owns the port from the ramp start to its last write
   assign loader_holds  = ramp_pulse | load_run;
   assign use_loader    = load_read | load_write;
   assign use_estimator = ~loader_holds & corr_en & estimator_pending & cs_req & ~estimator_written;
-  assign use_writer    = ~loader_holds & ~use_estimator & (writer_busy | fit_commit);
+  assign use_writer    = ~loader_holds & ~use_estimator & (writer_busy | fit_commit | ring_release);
   assign use_ring      = ~loader_holds & ~use_estimator & ~use_writer & ring_pending;
 
-  // A fit commits in the cycle after its word 13 write, and the chirp writer
-  // reads word 0 in that same cycle, so that a ramp start which finds the set
-  // committed sees word 0 within four cycles. A ramp start or a clear of
-  // CORR_EN in that cycle refuses the commit, and the request stays open until
-  // the fit is aborted or writes word 13 again after the load.
-  assign fit_commit = estimator_written & ~loader_holds & corr_en;
+  // Both sources commit in the cycle after their word 13 write, and the chirp
+  // writer reads word 0 in that same cycle, so that a ramp start which finds
+  // the set committed sees word 0 within four cycles. A ramp start or a clear
+  // of CORR_EN in that cycle refuses a fit's commit, and the request stays open
+  // until the fit is aborted or writes word 13 again after the load. A ring
+  // commit refused by a ramp start is held and made once the loader lets go,
+  // because the ring access has already been answered.
+  assign fit_commit   = estimator_written & ~loader_holds & corr_en;
+  assign ring_release = ring_written & ~loader_holds;
 
   assign cs_gnt = (use_estimator & ~estimator_commit) | fit_commit;
 
-  assign commit     = fit_commit | (use_ring & ring_commit);
+  assign commit     = fit_commit | ring_release;
   assign commit_set = fit_commit ? estimator_set : ring_set;
 
   // ==========================================================================
@@ -306,6 +311,7 @@ module dcr_coef_store (
       ring_port_addr <= 8'd0;
       ring_commit    <= 1'b0;
       ring_set       <= 4'd0;
+      ring_written   <= 1'b0;
       ring_return    <= 3'd0;
     end else begin
       if (ring_req) begin
@@ -317,7 +323,10 @@ module dcr_coef_store (
       ring_refusal   <= ring_check;
       ring_port_addr <= word_address(ring_slot, ring_word);
       ring_commit    <= ~ring_snap & ring_we & (ring_word == LAST_WORD);
-      ring_set       <= {ring_profile, ring_bank};
+      if (!ring_written) begin
+        ring_set <= {ring_profile, ring_bank};
+      end
+      ring_written   <= (use_ring & ring_commit) | (ring_written & loader_holds);
       ring_return    <= {ring_return[1:0], use_ring};
     end
   end
@@ -332,15 +341,12 @@ module dcr_coef_store (
 
   // Words 0 to 7 of each committed set are read in order. One further
   // commit waits in the queue while a set is being sent. An idle writer is
-  // pointed at word 0 during a fit's word 13 write, ready for the commit cycle.
+  // pointed at word 0 during each word 13 write, ready for the commit cycle.
   logic [2:0] writer_profile;
   logic [2:0] writer_word;
   logic       queue_valid;
   logic [3:0] queue_set;
-  logic [3:0] next_set;
   logic [6:0] writer_return [3];
-
-  assign next_set = commit ? commit_set : queue_set;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -354,11 +360,11 @@ module dcr_coef_store (
       if (commit && writer_busy) begin
         queue_valid <= 1'b1;
         queue_set   <= commit_set;
-      end else if ((commit && !fit_commit) || (use_writer && writer_word == LAST_CHIRP && queue_valid)) begin
+      end else if (use_writer && writer_word == LAST_CHIRP && queue_valid) begin
         writer_busy    <= 1'b1;
-        writer_profile <= next_set[3:1];
+        writer_profile <= queue_set[3:1];
         writer_word    <= 3'd0;
-        writer_addr    <= word_address({1'b0, next_set}, 4'd0);
+        writer_addr    <= word_address({1'b0, queue_set}, 4'd0);
         queue_valid    <= 1'b0;
       end else if (use_writer) begin
         writer_busy <= (writer_word != LAST_CHIRP);
@@ -368,6 +374,10 @@ module dcr_coef_store (
         writer_profile <= estimator_set[3:1];
         writer_word    <= 3'd0;
         writer_addr    <= word_address({1'b0, estimator_set}, 4'd0);
+      end else if (use_ring && ring_commit && !writer_busy) begin
+        writer_profile <= ring_set[3:1];
+        writer_word    <= 3'd0;
+        writer_addr    <= word_address({1'b0, ring_set}, 4'd0);
       end
     end
   end
@@ -410,6 +420,7 @@ module dcr_coef_store (
                                 || port_addr < load_base || port_addr > load_base + {4'd0, LAST_WORD});
       ramp_spacing: assert (!(ramp_pulse && load_run));
       writer_queue: assert (!(commit && writer_busy && queue_valid));
+      single_commit: assert (!(fit_commit && ring_release));
       estimator_word: assert (!cs_req || (cs_word <= LAST_WORD && !(cs_we && cs_snap)));
     end
   end
