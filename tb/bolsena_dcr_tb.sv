@@ -1561,20 +1561,20 @@ module bolsena_dcr_tb;
     end
   endtask
 
-  // channel 0 of the first blocks of a long chirp against one set
-  task automatic capture_matches(input int index, input logic [31:0] residual [6], output bit match,
-                                 output int missing);
+  // channel 0 of the first captures of a long chirp against one set
+  task automatic capture_matches(input int index, input logic [31:0] residual [6], input int compared,
+                                 output bit match, output int missing);
     logic [31:0] expected [CAPTURES];
     int          rho;
     int          slot;
     wait_ramp(index);
-    wait_edge(ramp_edge[index] + 48 + 16 * (LATE_BLOCK + CAPTURE_BLOCKS) + 700);
+    wait_edge(ramp_edge[index] + 48 + 16 * (capture_block(compared - 1) + 1) + 700);
     rho     = 15 - int'((ramp_at[index] + 48) % 16);
     slot    = ramp_chirp_no[index] % 4;
     match   = 1'b1;
     missing = 0;
     channel0_model(residual, rho, expected);
-    for (int j = 0; j < CAPTURES; j++)
+    for (int j = 0; j < compared; j++)
       if (!cap_valid[slot][j])
         missing++;
       else if (cap_word[slot][j] != expected[j])
@@ -2873,7 +2873,7 @@ module bolsena_dcr_tb;
     amplitude  = 0.25;
     long_ramp  = schedule_ramp(sample_at_phase(600, 7), SWEEP_PROFILE, KIND_LONG, amplitude);
     sweep_pair(long_ramp, SWEEP_CAL_GAP, -amplitude, short_ramp, next_long);
-    capture_matches(long_ramp, active, match_old, missing);
+    capture_matches(long_ramp, active, CAPTURES, match_old, missing);
     if (!match_old)
       fail($sformatf("first long chirp: channel 0 differs from the reference path (%0d frames missing)", missing));
     else
@@ -2996,10 +2996,10 @@ module bolsena_dcr_tb;
         sweep_pair(next_long, writeout + sweep_delta[it], -amplitude, later_short, later_long);
 
       // channel 0 of the swept chirp against the old and the new set
-      capture_matches(next_long, active, match_old, missing);
+      capture_matches(next_long, active, CAPTURES, match_old, missing);
       match_new = 1'b0;
       if (committed)
-        capture_matches(next_long, fresh, match_new, missing);
+        capture_matches(next_long, fresh, CAPTURES, match_new, missing);
       if (missing > 0)
         fail($sformatf("sweep %0d: %0d of the %0d captured frames of the swept chirp missing", delta, missing,
                        CAPTURES));
@@ -3033,11 +3033,14 @@ module bolsena_dcr_tb;
       for (int k = 0; k < 6; k++)
         active[k] = boundary_set[n][k];
       long_ramp = schedule_ramp(sample_at_phase(600, 7), SWEEP_PROFILE, KIND_LONG, 0.0);
-      capture_matches(long_ramp, active, match_old, missing);
+      capture_matches(long_ramp, active, CAPTURES, match_old, missing);
       if (!match_old)
         fail($sformatf("boundary set %0d: channel 0 differs from the reference path (%0d frames missing)", n,
                        missing));
     end
+
+    // ramp starts around a ring commit
+    ring_commit_sweep();
   endtask
 
   // ==========================================================================
@@ -3473,26 +3476,27 @@ module bolsena_dcr_tb;
     return ring_edge;
   endfunction
 
-  // A CTRL write whose last byte is sampled at the given clk_ring edge
-  task automatic ctrl_write_at(input longint last_edge, input logic [31:0] control);
+  // A write whose last byte is sampled at the given clk_ring edge
+  task automatic planned_write(input longint last_edge, input logic [15:0] address, input logic [31:0] data);
     bit          got;
     logic [7:0]  status;
     logic [31:0] unused;
     int          prior;
     if (ring_edges >= last_edge - 7)
-      fail($sformatf("CTRL write due at clk_ring edge %0d, already at %0d", last_edge, ring_edges));
+      fail($sformatf("write to %h due at clk_ring edge %0d, already at %0d", address, last_edge, ring_edges));
     while (ring_edges < last_edge - 7) begin
       @(posedge clk_ring);
       #1.0;
     end
     prior = resp_total;
-    ring_send(1'b1, A_CTRL, control, 1'b0);
+    ring_send(1'b1, address, data, 1'b0);
     if (req_last_edge != last_edge || ring_edge_smp != smp_edge_at(last_edge))
-      fail($sformatf("CTRL write planned to end at clk_ring edge %0d (clk_smp edge %0d) ended at %0d (%0d)",
-                     last_edge, smp_edge_at(last_edge), req_last_edge, ring_edge_smp));
+      fail($sformatf("write to %h planned to end at clk_ring edge %0d (clk_smp edge %0d) ended at %0d (%0d)",
+                     address, last_edge, smp_edge_at(last_edge), req_last_edge, ring_edge_smp));
     ring_wait(prior, 200, got, status, unused);
     if (!got || status != ST_DONE)
-      fail($sformatf("CTRL write of %h at a planned clk_ring edge answered %h", control, got ? status : 8'hFF));
+      fail($sformatf("write of %h to %h at a planned clk_ring edge answered %h", data, address,
+                     got ? status : 8'hFF));
   endtask
 
   // A CTRL write that sets CORR_EN, with its last byte at clk_ring edge R, and
@@ -3508,7 +3512,7 @@ module bolsena_dcr_tb;
     reg_read(A_STATUS, status_old);
     last_edge = ring_edge_like(reference, ring_edges + 12);
     index     = schedule_ramp(smp_edge_at(last_edge) + k - (edge_count - stream), SPARSE_PROFILE, KIND_PLAIN, 0.0);
-    ctrl_write_at(last_edge, IDLE_ONE_PASS);
+    planned_write(last_edge, A_CTRL, IDLE_ONE_PASS);
     wait_ramp(index);
     wait_samples(4);
     reg_read(A_STATUS, status_new);
@@ -3649,7 +3653,7 @@ module bolsena_dcr_tb;
       opener      = schedule_ramp(ramp_sample - FULL_CHIRP, IDLE_PROFILE, KIND_PLAIN, 0.0);
       closer      = schedule_ramp(ramp_sample, IDLE_PROFILE, KIND_PLAIN, 0.0);
       commits     = commit_total;
-      ctrl_write_at(last_edge, 32'h0);
+      planned_write(last_edge, A_CTRL, 32'h0);
       wait_edge(word0 + 400);
       reg_read(A_FIT_COUNT, count_now);
       reg_read(A_FIT_ABORTS, abort_now);
@@ -3669,6 +3673,154 @@ module bolsena_dcr_tb;
       wait_ramp(closer);
       wait_samples(150);
     end
+  endtask
+
+  // ==========================================================================
+  // Test: ramp starts around a ring commit
+  // ==========================================================================
+
+  localparam int RING_PROFILE = 2;
+  localparam int RING_BEFORE  = 12;
+  localparam int RING_AFTER   = 10;
+
+  // R0 moves the phase by 0.25 to 0.37 cycle from one set to the next, so
+  // that the first capture window tells the two sets of a trial apart.
+  task automatic ring_sweep_set(input int number, output logic [31:0] words [14]);
+    for (int w = 0; w < 9; w++)
+      words[w] = rnd();
+    words[8] = (words[8] & 32'hFFFF_0FFF) + 32'h5000 * 32'(number);
+    for (int w = 9; w < 14; w++)
+      words[w] = (rnd() & sweep_mask[w - 9]) - (sweep_mask[w - 9] >> 1) - 1;
+  endtask
+
+  task automatic write_leading_words(input logic [31:0] words [14]);
+    for (int w = 0; w < 13; w++)
+      setup_write(A_COEF + 16'(16 * RING_PROFILE + w), words[w]);
+    ring_settle();
+  endtask
+
+  function automatic void sent_set_check(input int index, input logic [31:0] words [14], input string what);
+    if (index >= COMMIT_DEPTH || commit_prof[index] != RING_PROFILE)
+      fail($sformatf("%s: the set on the chirp port is not profile %0d's", what, RING_PROFILE));
+    else
+      for (int w = 0; w < 8; w++)
+        if (commit_words[index][w] != words[w])
+          fail($sformatf("%s: chirp port word %0d %h, written %h", what, w, commit_words[index][w], words[w]));
+  endfunction
+
+  // Word 13 of every set is written at a planned clk_ring edge of one phase,
+  // so that its word 0 with the port free falls a fixed number of clk_smp
+  // edges after that edge. Each trial then places an accepted ramp start
+  // delta edges from that word 0, with NCO_RUN set and CORR_EN clear.
+  task automatic ring_commit_sweep();
+    logic [31:0] old_set [14];
+    logic [31:0] new_set [14];
+    logic [31:0] old_residual [6];
+    logic [31:0] new_residual [6];
+    longint      reference;
+    longint      last_edge;
+    longint      latency;
+    longint      word0;
+    longint      pulse;
+    longint      first_word;
+    longint      last_word;
+    int          index;
+    int          commits;
+    int          missing;
+    int          old_runs;
+    int          new_runs;
+    bit          got;
+    bit          match_old;
+    bit          match_new;
+    string       what;
+
+    @(posedge clk_ring);
+    #1.0;
+    reference = ring_edges;
+
+    // calibration with no ramp start near the commit
+    ring_sweep_set(0, new_set);
+    write_leading_words(new_set);
+    last_edge = ring_edge_like(reference, ring_edges + 12);
+    commits   = commit_total;
+    planned_write(last_edge, A_COEF + 16'(16 * RING_PROFILE + 13), new_set[13]);
+    wait_commit(commits, edge_count + 200, got);
+    if (!got || commit_total != commits + 1) begin
+      fail($sformatf("ring commit with the port free: %0d sets sent, ring sweep not run", commit_total - commits));
+      return;
+    end
+    sent_set_check(commits, new_set, "ring commit with the port free");
+    latency = commit_start_edge[commits] - smp_edge_at(last_edge);
+    note($sformatf("ring commit: word 0 %0d clk_smp edges after the last byte of the word 13 write", latency));
+    if (commit_edge[commits] - commit_start_edge[commits] != 7)
+      fail($sformatf("ring commit: with the port free word 7 follows word 0 by %0d cycles, not 7",
+                     commit_edge[commits] - commit_start_edge[commits]));
+
+    old_runs = 0;
+    new_runs = 0;
+    for (int delta = -RING_BEFORE; delta <= RING_AFTER; delta++) begin
+      what    = $sformatf("ring sweep %0d", delta);
+      old_set = new_set;
+      ring_sweep_set(delta + RING_BEFORE + 1, new_set);
+      for (int k = 0; k < 6; k++) begin
+        old_residual[k] = old_set[8 + k];
+        new_residual[k] = new_set[8 + k];
+      end
+      write_leading_words(new_set);
+      last_edge = ring_edge_like(reference, ring_edges + 12);
+      word0     = smp_edge_at(last_edge) + latency;
+      index     = schedule_ramp(word0 + delta - (edge_count - stream), RING_PROFILE, KIND_LONG, 0.0);
+      commits   = commit_total;
+      planned_write(last_edge, A_COEF + 16'(16 * RING_PROFILE + 13), new_set[13]);
+      capture_matches(index, old_residual, CAPTURE_BLOCKS, match_old, missing);
+      capture_matches(index, new_residual, CAPTURE_BLOCKS, match_new, missing);
+      pulse = ramp_edge[index];
+      if (pulse != word0 + delta)
+        fail($sformatf("%s: ramp start at clk_smp edge %0d, planned at %0d", what, pulse, word0 + delta));
+      if (missing > 0)
+        fail($sformatf("%s: %0d of the %0d first captured frames missing", what, missing, CAPTURE_BLOCKS));
+      if (commit_total != commits + 1) begin
+        fail($sformatf("%s: %0d sets sent for one ring commit", what, commit_total - commits));
+        continue;
+      end
+      sent_set_check(commits, new_set, what);
+      first_word = commit_start_edge[commits];
+      last_word  = commit_edge[commits];
+      $display("RING ramp %3d cycles from word 0 with the port free: NCO ran %s, word 0 and word 7 at %0d and %0d cycles from the pulse",
+               delta, match_new ? "the new set" : (match_old ? "the old set" : "neither set"), first_word - pulse,
+               last_word - pulse);
+      old_runs += int'(match_old);
+      new_runs += int'(match_new);
+
+      // NCO set against the window from four cycles before word 0
+      if (delta >= -4 && !match_new)
+        fail($sformatf("%s: ramp start at edge %0d, %0d cycles from word 0 of the ring's set with the port free (edge %0d), ran the NCO on %s, but the NCO takes the new set from 4 cycles before word 0 on",
+                       what, pulse, delta, word0, match_old ? "the old set" : "neither set"));
+      if (delta < -4 && !match_old)
+        fail($sformatf("%s: ramp start at edge %0d, %0d cycles before word 0 of the ring's set with the port free (edge %0d), ran the NCO on %s, but the NCO takes the new set only from 4 cycles before word 0 on",
+                       what, pulse, -delta, word0, match_new ? "the new set" : "neither set"));
+
+      // word 0 after a ramp start that found the set committed, or after its load
+      if (match_new && first_word - pulse > 4)
+        fail($sformatf("%s: the NCO ran the ring's new set, but its word 0 came at edge %0d, %0d cycles after the pulse at edge %0d, not within 4",
+                       what, first_word, first_word - pulse, pulse));
+      if (match_old && first_word - pulse <= 30)
+        fail($sformatf("%s: the NCO ran the old set, but word 0 of the ring's set came at edge %0d, %0d cycles after the pulse, before the load let go of the store",
+                       what, first_word, first_word - pulse));
+
+      // consecutive words unless the load meets the set
+      if ((match_old || delta > 7) && last_word - first_word != 7)
+        fail($sformatf("%s: word 7 follows word 0 by %0d cycles with the port free, not 7", what,
+                       last_word - first_word));
+      if (last_word - first_word > 7 + 31)
+        fail($sformatf("%s: word 7 follows word 0 by %0d cycles, a pause of more than 31", what,
+                       last_word - first_word));
+      if (match_new && delta <= 7 && last_word < pulse)
+        fail($sformatf("%s: word 7 at edge %0d, before the ramp start at edge %0d inside the window", what,
+                       last_word, pulse));
+    end
+    note($sformatf("ring sweep: %0d ramp starts ran the NCO on the old set and %0d on the new set", old_runs,
+                   new_runs));
   endtask
 
   // ==========================================================================
