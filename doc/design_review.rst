@@ -485,3 +485,30 @@ findings are listed below.
        ``test=profiles`` 1,028 (4), ``test=long_chirp`` 2,954 (906),
        ``test=interruptions`` 3,983 of chirp_lengths (469) and
        ``test=short_chirps`` 5,622 (500).
+   * - 37
+     - A COEF word 13 write over the ring commits a set while the chirp
+       writer is idle, and a ramp start five cycles before that set's word 0
+       (with the port free) finds it committed and runs the NCO on the new
+       set. Word 0 then reaches the chirp generator 36 cycles after the
+       pulse, held back by the loader. The interface gives ring commits the
+       same window as fits, from four cycles before word 0 up to word 7,
+       with word 0 within four cycles of the pulse (interface 3). The bench
+       swept ramp starts only around the word 0 of a fit.
+     - Minor
+     - Open in the RTL. The bench now sweeps an accepted ramp start over
+       every cycle from 12 before word 0 of a ring commit to 10 after it,
+       with CORR_EN clear and NCO_RUN set. Each trial must run the NCO on
+       the old set up to five cycles before word 0 and on the new set from
+       four cycles before it, as channel 0 shows in the first 24 blocks.
+       Word 0 must follow within four cycles of a ramp start that finds the
+       set committed and more than 30 cycles after one that does not, and
+       word 7 must follow word 0 by seven cycles with the port free.
+     - Bench run ``test=short_chirps`` fails on commit 3905666 with two
+       errors, both at the ramp start five cycles before word 0, which runs
+       the NCO on the new set while word 0 follows 36 cycles after the
+       pulse. The other 22 ramp starts meet the interface. From 12 to six
+       cycles before word 0 the NCO runs the old set and word 0 follows 37
+       cycles after the pulse, and from four cycles before word 0 on it runs
+       the new set with word 0 within four cycles. Word 7 follows word 0 by
+       seven cycles with the port free and by 38 cycles where the load meets
+       the set.
