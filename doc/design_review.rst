@@ -428,11 +428,11 @@ findings are listed below.
        committed from four cycles before it, word 0 of a set committed before
        a ramp start to follow within four cycles of the ramp start, word 7 to
        follow word 0 by seven cycles with the port free, and word 7 to come
-       no earlier than a ramp start in the window. The RTL fails the last
-       run. A ramp start five cycles before word 0 finds the set committed,
-       and word 0 then follows 36 cycles after the ramp start, so the window
-       begins five cycles before word 0, not four. The idle fits of
-       ``test=interruptions`` show the same boundary.
+       no earlier than a ramp start in the window. The RTL failed the last
+       run until the fix of finding 34, since a ramp start five cycles
+       before word 0 found the set committed and word 0 then followed 36
+       cycles after the ramp start. The idle fits of ``test=interruptions``
+       showed the same boundary.
    * - 34
      - A ramp start five cycles before word 0 of a new set (with the port
        free) finds the fit committed and runs the NCO on the new set, while
@@ -495,7 +495,10 @@ findings are listed below.
        with word 0 within four cycles of the pulse (interface 3). The bench
        swept ramp starts only around the word 0 of a fit.
      - Minor
-     - Open in the RTL. The bench now sweeps an accepted ramp start over
+     - Fixed in the RTL. A ring set is committed in the cycle after its
+       word 13 write, with an idle chirp writer reading word 0 in that
+       cycle, and a ramp start accepted in the commit cycle holds the commit
+       until the loader lets go, so that it loads the old set. The bench now sweeps an accepted ramp start over
        every cycle from 12 before word 0 of a ring commit to 10 after it,
        with CORR_EN clear and NCO_RUN set. Each trial must run the NCO on
        the old set up to five cycles before word 0 and on the new set from
@@ -511,4 +514,5 @@ findings are listed below.
        cycles after the pulse, and from four cycles before word 0 on it runs
        the new set with word 0 within four cycles. Word 7 follows word 0 by
        seven cycles with the port free and by 38 cycles where the load meets
-       the set.
+       the set. The run passes on commit 5f40af2, with the RTL fix
+       (be1dc66), together with the other nine runs.

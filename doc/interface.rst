@@ -661,7 +661,8 @@ resource is given below. Spec sections 9 and 10 give the rules behind them.
    * - Loader, estimator, chirp writer and ring on u_coef_ram
      - Served in that order of priority, one per cycle. The loader holds the
        port for 31 cycles from an accepted ramp start.
-   * - COEF word 13 written by the ring while the loader holds the store
+   * - COEF word 13 written by the ring while the loader holds the store,
+       or in the cycle before an accepted ramp start
      - Committed after the load. The NCO gets the old set at that ramp start
        and the new one at the next.
    * - COEF or SNAP read while the loader holds the store

@@ -314,10 +314,14 @@ Word w     Contents
 =========  ==================================================================
 
 For each profile an active-bank bit and a valid flag are kept in registers,
-cleared by rst_smp_n. Every write of a set goes to the inactive bank. The
-write of word 13 commits the set: the active-bank bit flips, the valid flag is
-set, and the chirp writer sends words 0 to 7 of the new active bank south
-(interface, section 3). A reader therefore always sees a whole old set or a
+cleared by rst_smp_n. Every write of a set goes to the inactive bank. A set
+is committed in the cycle after the write of word 13: the active-bank bit
+flips, the valid flag is set, and the chirp writer, which reads word 0 in that
+cycle when it is idle, sends words 0 to 7 of the new active bank south
+(interface, section 3). A ramp start accepted in the commit cycle refuses the
+commit, so that it loads the old set. A refused fit is aborted or writes word
+13 again after the load, and a refused ring commit is made once the loader
+lets go of the store. A reader therefore always sees a whole old set or a
 whole new one.
 
 9.2 NCO loader
