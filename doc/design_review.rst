@@ -428,11 +428,11 @@ findings are listed below.
        committed from four cycles before it, word 0 of a set committed before
        a ramp start to follow within four cycles of the ramp start, word 7 to
        follow word 0 by seven cycles with the port free, and word 7 to come
-       no earlier than a ramp start in the window. The RTL fails the last
-       run. A ramp start five cycles before word 0 finds the set committed,
-       and word 0 then follows 36 cycles after the ramp start, so the window
-       begins five cycles before word 0, not four. The idle fits of
-       ``test=interruptions`` show the same boundary.
+       no earlier than a ramp start in the window. The RTL failed the last
+       run until the fix of finding 34, since a ramp start five cycles
+       before word 0 found the set committed and word 0 then followed 36
+       cycles after the ramp start. The idle fits of ``test=interruptions``
+       showed the same boundary.
    * - 34
      - A ramp start five cycles before word 0 of a new set (with the port
        free) finds the fit committed and runs the NCO on the new set, while
@@ -441,11 +441,20 @@ findings are listed below.
        four cycles before word 0 and word 0 within four cycles of the
        pulse.
      - Minor
-     - Open. The RTL is frozen; either the commit is to be refused one cycle
-       earlier, or the interface is to state the five-cycle boundary and the
-       late word 0 once the chirp's predistortion is shown to be unaffected.
-     - Bench run ``test=short_chirps`` fails with two errors at this
-       boundary (run r014), and the finding is open.
+     - Fixed in the RTL. The store commits a fit in the cycle after its
+       word 13 write, and only if no ramp start is accepted and CORR_EN is
+       still set in that cycle. An idle chirp writer reads word 0 in the
+       commit cycle, so a ramp start from four cycles before word 0 finds the
+       set committed and word 0 follows within four cycles. A refused commit
+       leaves the store unchanged, and the fit is aborted or writes word 13
+       again after the load.
+     - Bench runs ``test=short_chirps`` and ``test=interruptions`` pass on
+       commit a2fc6a9. The sweep aborts the fit up to five cycles before
+       word 0 and finds the set committed from four cycles before it. The idle
+       fits abort up to five cycles before word 0, and a clear of CORR_EN in
+       the commit cycle leaves the commit standing while one a cycle earlier
+       aborts the fit. The run failed with two errors at this boundary before
+       the fix (run r014).
    * - 35
      - The reset trials of ``test=resets`` interrupt ring requests at both
        handshake toggle parities, but either reset clears both toggles
@@ -476,3 +485,34 @@ findings are listed below.
        ``test=profiles`` 1,028 (4), ``test=long_chirp`` 2,954 (906),
        ``test=interruptions`` 3,983 of chirp_lengths (469) and
        ``test=short_chirps`` 5,622 (500).
+   * - 37
+     - A COEF word 13 write over the ring commits a set while the chirp
+       writer is idle, and a ramp start five cycles before that set's word 0
+       (with the port free) finds it committed and runs the NCO on the new
+       set. Word 0 then reaches the chirp generator 36 cycles after the
+       pulse, held back by the loader. The interface gives ring commits the
+       same window as fits, from four cycles before word 0 up to word 7,
+       with word 0 within four cycles of the pulse (interface 3). The bench
+       swept ramp starts only around the word 0 of a fit.
+     - Minor
+     - Fixed in the RTL. A ring set is committed in the cycle after its
+       word 13 write, with an idle chirp writer reading word 0 in that
+       cycle, and a ramp start accepted in the commit cycle holds the commit
+       until the loader lets go, so that it loads the old set. The bench now sweeps an accepted ramp start over
+       every cycle from 12 before word 0 of a ring commit to 10 after it,
+       with CORR_EN clear and NCO_RUN set. Each trial must run the NCO on
+       the old set up to five cycles before word 0 and on the new set from
+       four cycles before it, as channel 0 shows in the first 24 blocks.
+       Word 0 must follow within four cycles of a ramp start that finds the
+       set committed and more than 30 cycles after one that does not, and
+       word 7 must follow word 0 by seven cycles with the port free.
+     - Bench run ``test=short_chirps`` fails on commit 3905666 with two
+       errors, both at the ramp start five cycles before word 0, which runs
+       the NCO on the new set while word 0 follows 36 cycles after the
+       pulse. The other 22 ramp starts meet the interface. From 12 to six
+       cycles before word 0 the NCO runs the old set and word 0 follows 37
+       cycles after the pulse, and from four cycles before word 0 on it runs
+       the new set with word 0 within four cycles. Word 7 follows word 0 by
+       seven cycles with the port free and by 38 cycles where the load meets
+       the set. The run passes on commit 5f40af2, with the RTL fix
+       (be1dc66), together with the other nine runs.
