@@ -211,3 +211,17 @@ reach.
      - -
      - -
      - -
+   * - r016 ECO route
+     - 91fae47 to c871046
+     - ECO stage on the patch of r015: DRT-1231 traced to kept wires that
+       end on a pin at a worker's edge, route to its end with no router
+       violation; box guides for 30 split nets and one antenna round, ECO
+       database saved but worse than r013's; RTL change for findings 34
+       and 37 (bench, mutants, coverage pass on 5f40af2)
+     - -0.617 (flow, func)
+     - -15.0
+     - -0.087
+     - -
+     - 0 (8 antenna nets)
+     - -
+     - -
