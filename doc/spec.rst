@@ -145,8 +145,8 @@ contents, which the reference model and testbench load, are::
     S(i) = round(32767 sin(2 pi (i + 0.5) / 2048))
 
 The table is loaded over the ring while NCO_RUN is clear. The quadrant
-q = phi[31:30] and index i = phi[29:21] give the LO (c, s), with negation
-modulo 2^16:
+q = phi[31:30] and index i = phi[29:21] give the LO (c, s) as below, with
+negation modulo 2^16.
 
 =========  ==========  ==========
 q          c           s
@@ -193,9 +193,9 @@ with 15 fraction bits. With o(b) the CIC output::
     acc(b) = sum over i = 0..T-1 of h(i) * o(b - i)          (o before block 0 is zero)
     f(b)   = sat_16( (acc(b) + 2^14) >>> 15 )
 
-The filter is folded: each pair of equal taps takes one multiplication of the
-sum of two samples. Multipliers are shared among the streams so that all ten
-outputs of a block are ready within the 16-cycle frame, whatever T is. The
+The filter is folded, so each pair of equal taps takes one multiplication of
+the sum of two samples. Multipliers are shared among the streams so that all
+ten outputs of a block are ready within the 16-cycle frame, whatever T is. The
 delay lines are clocked only in the cycle in which a new block enters.
 
 The multipliers' slot counters run from reset on the free-running frame, in
@@ -210,7 +210,7 @@ zero as the definition above requires.
 ===========
 
 Each block gives one frame of three 64-bit beats, sent on three consecutive
-cycles with fft_valid high:
+cycles with fft_valid high. The beats are listed below.
 
 =======  ====================================================================
 Beat     Contents
@@ -302,7 +302,8 @@ full. The fit of a closed buffer starts as soon as the estimator is free.
 
 u_coef_ram holds 18 slots of 14 words at word address 14 x slot + w.
 Profile p has two banks, slots 2p and 2p + 1, and slots 16 and 17 are the
-snapshots of history buffers A and B. Words 252 to 255 are not used.
+snapshots of history buffers A and B. Words 252 to 255 are not used. The
+words of a slot are given below.
 
 =========  ==================================================================
 Word w     Contents
@@ -315,9 +316,9 @@ Word w     Contents
 
 For each profile an active-bank bit and a valid flag are kept in registers,
 cleared by rst_smp_n. Every write of a set goes to the inactive bank. A set
-is committed in the cycle after the write of word 13: the active-bank bit
-flips, the valid flag is set, and the chirp writer, which reads word 0 in that
-cycle when it is idle, sends words 0 to 7 of the new active bank south
+is committed in the cycle after the write of word 13. In that cycle the
+active-bank bit flips and the valid flag is set, and an idle chirp writer
+reads word 0, then sends words 0 to 7 of the new active bank south
 (interface, section 3). A ramp start accepted in the commit cycle refuses the
 commit, so that it loads the old set. A refused fit is aborted or writes word
 13 again after the load, and a refused ring commit is made once the loader
@@ -366,7 +367,7 @@ the normalized time v(k) = 2 t / L - 1 is held with 16 fraction bits in a
     V(k) = (2 t(k) - L) << (2 - s)     for s = 0..2
     V(k) = (2 t(k) - L) >>> 1          for s = 3 (exact)
 
-Powers: p0 = 2^16, p1 = V, and pm = (p(m-1) * V) >>> 16 for m = 2 to 10.
+The powers are p0 = 2^16, p1 = V and pm = (p(m-1) * V) >>> 16 for m = 2 to 10.
 
 Each pass q = 0, 1, ... reads all N entries d(k) and forms, with a weight
 w(k) in {4, 2, 1, 0}::
@@ -457,19 +458,34 @@ makes the loop cycle.
 
 A fit holds its buffer and snapshot from its start until its commit. An
 accepted ramp start whose chirp will fill a buffer that a fit holds, or a
-clear of CORR_EN, aborts that fit: nothing of it is committed, and FIT_ABORTS
-counts it. A buffer that closes while the estimator is busy waits, and is
-dropped if its buffer is reused first. A ramp start that reuses a buffer
-whose previous chirp has not yet closed, which only a chirp shorter than the
-datapath latency can cause, drops that chirp's fit too. Dropped buffers are
-not counted, because no fit was started for them. Fits start only while
-CORR_EN is set, and clearing it also drops the buffers that wait.
+clear of CORR_EN, aborts that fit. Nothing of an aborted fit is committed, and
+FIT_ABORTS counts it. A buffer that closes while the estimator is busy waits,
+and is dropped if its buffer is reused first. A ramp start that reuses a
+buffer whose previous chirp has not yet closed, which only a chirp shorter
+than the datapath latency can cause, drops that chirp's fit too. Dropped
+buffers are not counted, because no fit was started for them. Fits start only
+while CORR_EN is set, and clearing it also drops the buffers that wait.
 
 A clear of CORR_EN that is performed in the cycle of a fit's commit, or
 later, leaves the commit in place, and the fit is counted in FIT_COUNT only.
 A chirp that is being recorded when CORR_EN is cleared goes on being
 recorded, and its buffer waits for a fit only if CORR_EN is set again by the
 time it closes.
+
+A ramp start in the very cycle in which the previous chirp on its buffer
+closes does not drop that buffer. The buffer closes as waiting, the fit starts
+on it in the next cycle when the estimator is free, and the new chirp then
+records into the same buffer while the fit reads it, without an abort
+(dcr_history). The fit therefore works on a mixture of old and new entries and
+on the new chirp's snapshot. Only a chirp shorter than the time from its ramp
+start to its first block at the history (under 128 cycles) can put a close in
+that cycle. A ramp start accepted in the cycle in which a fit would start on
+its buffer takes the buffer back, and that fit is not started.
+
+The recording buffer and the fitted buffer are different macros, so a
+history write and a fit read normally share a cycle without meeting. Should
+they meet in one macro, as in the case above, the write is performed and the
+read returns an undefined word.
 
 10.6 Budget
 -----------
@@ -485,6 +501,8 @@ inside the 16,384 cycles that the shortest full chirp leaves.
 
 11.1 Clocks
 -----------
+
+The block's clocks are listed below.
 
 =========  ========  ==========  =================================================
 Clock      Port      Period      Domain
@@ -547,17 +565,18 @@ four-flop handshake, so that no toggle from before the reset is seen after it.
 ==========================
 
 The outline is fixed at RTL freeze, so that integration receives one outline
-whatever later synthesis gives. It was derived once from the frozen netlist:
-0.845 mm2 of synthesized cells plus 1.613 mm2 of SRAM, divided by 0.45, gives
-5.461 mm2 of core; as a 1.4:1 rectangle on the 0.46 um site and 2.72 um row
+whatever later synthesis gives. It was derived once from the frozen netlist,
+whose 0.845 mm2 of synthesized cells plus 1.613 mm2 of SRAM, divided by 0.45,
+give 5.461 mm2 of core. As a 1.4:1 rectangle on the 0.46 um site and 2.72 um row
 grids this is a core of 2,765.52 x 1,974.72 um. The core corner stands at
 (10.12, 10.88) um, the first site and row lines 10 um or more in from the die
 edge, so the die is 2,785.76 x 1,996.48 um (5,561,714 um2, within the goal of
 5,562,000 um2). The floorplan script takes these numbers as they stand.
 
-The SRAMs stand in two rows, 20 um in from the north and south core edges and 60 um apart, with their port 0 pins
-facing the logic band between the rows and the end macros 20 um in from the
-west and east edges.
+The SRAMs stand in two rows, 20 um in from the north and south core edges
+and 60 um apart, with their port 0 pins facing the logic band between the
+rows and the end macros 20 um in from the west and east edges. The rows hold
+the macros and pin spans below.
 
 ===========  ============================================================
 Row          West to east
@@ -577,14 +596,15 @@ because the macro's output may change 1 ns after its next rising edge.
 
 The clk_smp pin stands on the west edge at the centre line of the logic band,
 with a clock buffer and the clock mux beside it. The clk_scan pin stands
-just south of it, which departs from the plan's north edge. From the north
-edge clk_scan crossed the block to the clk_smp mux in about 5 ns at ss, so
-in shift the early tap's registers were clocked 5 ns after the clk_scan pin
-and the chirp inputs, which are timed from that pin, missed hold at the
-ramp capture flops by 0.39 ns at tt (runs r013 and r014). Beside clk_smp,
-clk_scan reaches those registers as early as clk_smp does in func. The block builds its trees
-itself, since the stock tree builder's trees reached 5.2 to 5.5 ns at ss with
-leaves of 80 registers. Every clk_smp register path passes the same cells:
+just south of it rather than on the north edge. From the north edge clk_scan
+crossed the block to the clk_smp mux in about 5 ns at ss, so in shift the
+early tap's registers were clocked 5 ns after the clk_scan pin, and the
+chirp inputs, which are timed from that pin, missed hold at the ramp capture
+flops by 0.39 ns at tt (runs r013 and r014). Beside clk_smp, clk_scan
+reaches those registers as early as clk_smp does in func. The block builds
+its trees itself, since the stock tree builder's trees reached 5.2 to 5.5 ns
+at ss with leaves of 80 registers. Every clk_smp register path passes the
+stages below.
 
 ==================  ========================================================
 Stage               Structure
@@ -598,10 +618,10 @@ Levels              clkbuf_16, level 0 over about ten gate cells and level
                     1 over about four level-0 buffers, the level-1
                     buffers on the band's centre line, with the same depth
                     on every path
-Gate level          One sdlclkp_4 for at most three leaves: a copy of the
-                    unit's own clock gate for gated leaves, sharing its
-                    enables, and the same cell with its enable tied high
-                    and its test enable tied low for ungated leaves
+Gate level          One sdlclkp_4 for at most three leaves. Gated leaves
+                    take a copy of the unit's own clock gate, sharing its
+                    enables, and ungated leaves the same cell with its
+                    enable tied high and its test enable tied low
 Leaf                clkbuf_16 for at most 18 registers of one gate, one
                     group and one location
 ==================  ========================================================
@@ -610,20 +630,20 @@ In global route the roots, levels and trunks take a double-width,
 double-spacing rule, which lowers their resistance where the default rule
 let them onto met1 and met2 (run r012, section 7).
 
-Leaves are found by median cuts of each gate's registers, gate cells by
-median cuts of their leaves, and each level by median cuts of the level
-below, so that the paths are balanced by construction. Each SRAM clock that
-the skew schedule leaves at nominal hangs on the ungated leaf nearest its
-pin. Early groups hang on a tap: a clkbuf_16 beside the mux, driving its
-group's clkbuf_16 leaves, with delay cells ahead of the tap. A late group has
-gate cells of its own, and its delay goes between them and its leaves, never
-on a net that drives registers. clk_ring has leaves and levels of the same
-cells, without the gate level. In shift, clk_scan reaches both muxes from a
-port buffer beside its pin, the clk_smp mux directly and the clk_ring mux
-over a trunk across the band. Where that branch brings the clk_ring
-registers earlier than the clk_smp registers' mean arrival at ss, delay
-cells ahead of the clk_ring mux make up the difference, so that every port
-register is timed against one mean.
+Leaves are found by median cuts of each gate's registers, gate cells by median
+cuts of their leaves, and each level by median cuts of the level below, so
+that the paths are balanced by construction. Each SRAM clock that the skew
+schedule leaves at nominal hangs on the ungated leaf nearest its pin. Early
+groups hang on a tap, which is a clkbuf_16 beside the mux driving its group's
+clkbuf_16 leaves, with delay cells ahead of the tap. A late group has gate
+cells of its own, and its delay goes between them and its leaves, never on a
+net that drives registers. clk_ring has leaves and levels of the same cells,
+without the gate level. In shift, clk_scan reaches both muxes from a port
+buffer beside its pin, the clk_smp mux directly and the clk_ring mux over a
+trunk across the band. Where that branch brings the clk_ring registers earlier
+than the clk_smp registers' mean arrival at ss, delay cells ahead of the
+clk_ring mux make up the difference, so that every port register is timed
+against one mean.
 
 12.2 Clock budget
 -----------------
@@ -663,11 +683,11 @@ repair and 3.649 ns on the repaired global routes (run r017, section 7),
 where the root and level nets' wire adds about 0.13 ns, so the nominal
 insertion of 3.5 ns is still missed by about 0.15 ns there. The chirp_launch
 tap and its leaves reach the group at a mean of 1.85 ns at ss on those
-routes, within 2.0 ns of nominal and under its 2.1 ns limit. In shift, clk_scan reaches the clk_smp
-registers through its port buffer, one trunk stage to the mux beside it
-and the tree (3.91 ns at ss after the clock stage of run r017), and the
-clk_ring registers through a trunk across the band and five delay cells
-(3.94 ns).
+routes, within 2.0 ns of nominal and under its 2.1 ns limit. In shift,
+clk_scan reaches the clk_smp registers through its port buffer, one trunk
+stage to the mux beside it and the tree (3.91 ns at ss after the clock stage
+of run r017), and the clk_ring registers through a trunk across the band and
+five delay cells (3.94 ns).
 
 The skew schedule, its offsets and their reasons are in the skew plan.
 
