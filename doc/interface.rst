@@ -209,15 +209,15 @@ nothing there.
 -----------------------
 
 Each reset is asserted asynchronously and must be held for at least 250 ns
-(spec section 11.3). The first edge at which each input is used again after
-its reset is released is given below.
+(specification, section 11.3). The first edge at which each input is used
+again after its reset is released is given below.
 
 ==========================================  ================================================
 Ports                                       First use after the release
 ==========================================  ================================================
 adc_data, adc_valid, chirp_ramp_start,      Third rising clk_smp edge at which rst_smp_n is
 chirp_profile, fft_credit                   high. The ADC word taken there is stream
-                                            sample 0 (spec section 2.1).
+                                            sample 0 (specification, section 2.1).
 ring_in_data, ring_in_frame                 Third rising clk_ring edge at which rst_ring_n
                                             is high (section 2.4)
 ==========================================  ================================================
@@ -308,7 +308,7 @@ They are listed below, one row for each field.
      - 0
      - While set, the NCO runs and restarts at each chirp sample 0, and TABLE
        is closed to the ring. While clear, the phase and the LO are zero
-       (spec section 3).
+       (specification, section 3).
    * - 0x001
      - CTRL.CORR_EN
      - 1
@@ -316,14 +316,13 @@ They are listed below, one row for each field.
      - 0
      - While set, accepted ramp starts are recorded, closed buffers are
        fitted and COEF writes are refused. A clear aborts a running fit and
-       drops the buffers that wait (spec section 10.5).
+       drops the buffers that wait (specification, section 10.5).
    * - 0x001
-     - CTRL
+     - CTRL.FIT_PASSES
      - 5:4
      - RW
      - 3
-     - FIT_PASSES - 1, the passes of each fit less one, read when a fit
-       starts
+     - Passes of each fit less one (FIT_PASSES - 1), read when a fit starts
    * - 0x002
      - IF_WORD
      - 31:0
@@ -394,7 +393,7 @@ They are listed below, one row for each field.
      - 17:0
      - RO
      - 0
-     - Largest abs r of the last committed fit (spec section 10.1)
+     - Largest abs r of the last committed fit (specification, section 10.1)
    * - 0x00B
      - FIT_PASSES_RUN
      - 2:0
@@ -468,8 +467,8 @@ They are listed below, one row for each field.
      - 31:0
      - RW
      - None
-     - Word w (0 to 13) of profile p (spec section 9.1). A read gives the
-       active bank. A write goes to the inactive bank and is refused (0x02)
+     - Word w (0 to 13) of profile p (specification, section 9.1). A read gives
+       the active bank. A write goes to the inactive bank and is refused (0x02)
        while CORR_EN is set. A write of word 13 commits the set.
    * - 0x500 + 16b + w
      - SNAP[b][w]
@@ -477,7 +476,7 @@ They are listed below, one row for each field.
      - RO
      - None
      - Word w (0 to 13) of the snapshot of buffer b (0 = A), written by the
-       loader after an accepted ramp start (spec section 9.2)
+       loader after an accepted ramp start (specification, section 9.2)
 
 Fields not listed read as zero and ignore writes. Every other address
 answers 0x01 and changes nothing: 0x00F, 0x014 to 0x01F, 0x028 to 0x02F,
@@ -485,8 +484,12 @@ the FIR_COEF addresses above the centre tap up to 0x03F, 0x040 to 0x1FF,
 words 14 and 15 of every COEF and SNAP slot, 0x480 to 0x4FF, 0x520 to 0x5FF
 and 0x600 to 0xFFFF. A write to a read-only register also answers 0x01.
 
-A read gives the register's value in the clk_smp cycle in which it is
-performed, and reads of different registers are separate requests, so they
+The ring handles one request at a time, so a ring write and a ring read never
+meet on a register, and a read that follows a write returns the written value.
+The RW registers are written only by the ring and the RO registers only by the
+datapath, so no register has two writers. A read gives the register's value in
+the clk_smp cycle in which it is performed, before any update at the end of
+that cycle, and reads of different registers are separate requests, so they
 are not taken at one instant. A reader that sees FIT_COUNT incremented reads
 the status and the COEF words of that fit or of a later one, because both
 change one cycle before the count.
@@ -497,7 +500,9 @@ can give one block whose ten streams mix old and new taps, and a chirp
 recorded across a REF_SLOPE write has entries on both slopes. FIT_PASSES,
 FIT_THRESH and PROFILE_CFG are read only at the events named in the table,
 so a write to them affects the next fit or ramp start and never one under
-way.
+way. A write of CTRL, FIT_THRESH or PROFILE_CFG that is performed in the
+cycle of such an event is not seen by it, because the register changes at
+the end of that cycle.
 
 2.3 Memory access rules
 -----------------------
@@ -507,10 +512,10 @@ writes while CORR_EN is set. COEF and SNAP reads are never refused. An
 unmapped COEF or SNAP word and a SNAP write answer 0x01 whatever CORR_EN is.
 
 A COEF write goes to the inactive bank of the profile, and a write of word 13
-commits the set (spec section 9.1). Words of the inactive bank that are not
-written before word 13 keep their last contents, which can be the set before
-the active one or words of an aborted fit, so a profile is changed by writing
-all 14 words, word 13 last. A COEF read of a profile that has not been
+commits the set (specification, section 9.1). Words of the inactive bank that
+are not written before word 13 keep their last contents, which can be the set
+before the active one or words of an aborted fit, so a profile is changed by
+writing all 14 words, word 13 last. A COEF read of a profile that has not been
 committed since rst_smp_n returns whatever bank 0 of that profile holds.
 
 A ring access to u_coef_ram waits for a free cycle of the store's port, and
@@ -585,11 +590,13 @@ chirp_addr      chirp_wdata
 ==============  ==============================================================
 
 The words follow each other on consecutive cycles unless the loader holds
-the store, when the writes pause for up to 31 cycles. A commit while a set
-is being sent waits until that set is done. One commit can wait in this
-way, and commits come at least one ring transaction or one fit apart, so no
-more can arrive. The generator applies a set at its next ramp start after
-word 7.
+the store, when the writes pause for up to 31 cycles. Ramp starts are 64
+cycles apart, so at most one load meets a set. Commits come at least one
+ring transaction or one fit apart, which is longer than a set takes, so a
+commit never meets a set that is still being sent. Should one do so, the
+store queues it and sends it after the current set, and the word that the
+writer reads in the commit cycle is then sent twice (dcr_coef_store, chirp
+writer). The generator applies a set at its next ramp start after word 7.
 
 The NCO loads, at each accepted ramp start, the set that was committed
 before the cycle in which the block accepts it. When the chirp writer is
@@ -611,9 +618,9 @@ the words of a set that a word 0 interrupts.
 4. FFT credit link
 ==================
 
-The frame format, credit rule and drop rule are given in spec section 7.
-Every block gives one frame, sent whole or dropped whole. With prompt credits
-each receive channel's outputs are exactly 16 cycles apart.
+The frame format, credit rule and drop rule are given in the specification,
+section 7. Every block gives one frame, sent whole or dropped whole. With
+prompt credits each receive channel's outputs are exactly 16 cycles apart.
 
 The link holds no credits after rst_smp_n. The receiver returns its initial
 credits from the third clk_smp edge at which rst_smp_n is high, and a credit
@@ -624,7 +631,8 @@ returned above that number are lost as well.
 =====================
 
 The outcome of each case where two requests can meet on one address or
-resource is given below. Spec sections 9 and 10 give the rules behind them.
+resource is given below. Sections 9 and 10 of the specification give the
+rules behind them.
 
 .. list-table::
    :header-rows: 1
@@ -637,6 +645,16 @@ resource is given below. Spec sections 9 and 10 give the rules behind them.
    * - Ramp start during a fit's write-out on that buffer
      - Same abort. The inactive bank is left uncommitted, and the loader
        reads the whole old set.
+   * - Ramp start in the cycle in which a fit would start on its buffer
+     - The buffer is taken back without a count, and the fit is not started
+   * - Ramp start in the cycle in which the previous chirp on its buffer
+       closes (only after a chirp of under 128 cycles)
+     - The buffer is not dropped. Its fit starts in the next cycle and reads
+       the buffer while the new chirp records into it, without an abort
+       (specification, section 10.5).
+   * - History write and fit read in one history macro
+     - The write is performed and the read returns an undefined word. This
+       happens only in the case above.
    * - Ramp start during a fit on the other buffer
      - Fit goes on. The loader has priority on the store, so a commit not
        made before the ramp start is accepted follows the load, and that
@@ -648,8 +666,12 @@ resource is given below. Spec sections 9 and 10 give the rules behind them.
    * - CORR_EN cleared while a chirp is being recorded
      - The chirp goes on being recorded. Its buffer waits for a fit only if
        CORR_EN is set again by the time it closes.
-   * - CTRL write in the cycle in which a ramp start is accepted
-     - The ramp start sees CORR_EN as it was before the write
+   * - CTRL, FIT_THRESH or PROFILE_CFG write performed in the cycle of a
+       ramp start or fit start that reads it
+     - The ramp start or fit sees the value from before the write
+   * - Ring write and ring read to one register
+     - Cannot meet, because one request is handled at a time. A read after a
+       write returns the written value.
    * - Buffer closes while the estimator is busy
      - Waits for the estimator. Dropped without a count if a ramp start takes
        its buffer first.
@@ -675,8 +697,17 @@ resource is given below. Spec sections 9 and 10 give the rules behind them.
      - Refused, status 0x02
    * - Ring access to TABLE with NCO_RUN set
      - Refused, status 0x02
+   * - Ring access to TABLE and LO read of u_table_ram
+     - Cannot meet. The LO stops reading within three cycles of an NCO_RUN
+       clear, long before the next ring request. In a shared cycle the ring
+       would take the port.
+   * - Fit commit and ring commit in one cycle
+     - Cannot meet. Ring COEF writes are refused while CORR_EN is set, and a
+       fit's commit is refused while it is clear.
    * - Commit while the chirp writer is busy
-     - Sent after the current set
+     - Cannot occur at the spacing of commits (section 3). The store would
+       send it after the current set, with the word read in the commit cycle
+       sent twice.
    * - Register read in the cycle of a fit's commit
      - Returns the value of that cycle. FIT_DEVIATION, FIT_RESIDUAL and
        FIT_PASSES_RUN change one cycle before FIT_COUNT and STATUS.BUSY.
@@ -708,6 +739,9 @@ resource is given below. Spec sections 9 and 10 give the rules behind them.
      - Frame dropped whole, LINK_DROPS + 1, flagged in the next header
    * - Credit pulse in the cycle of a send
      - Counted
+   * - Credit pulse in the cycle in which a frame is decided or the cycle
+       before (the two cycles before its header beat)
+     - Not counted toward that frame, counted for the next
    * - More than 63 credits held
      - The count stays at 63
 
@@ -725,7 +759,7 @@ listed below.
      - Format
      - Valid
    * - Link frame
-     - Spec section 7
+     - Specification, section 7
      - Three consecutive beats with fft_valid high, header first. One frame
        for each block, 16 cycles after the previous one, unless it is
        dropped.
@@ -737,7 +771,7 @@ listed below.
      - Six bytes with ring_out_frame high after each request that is not
        discarded
    * - COEF words after a fit
-     - Spec section 10.4
+     - Specification, section 10.4
      - From the cycle after the commit, one cycle before FIT_COUNT counts it
    * - FIT_DEVIATION, FIT_RESIDUAL, FIT_PASSES_RUN
      - Section 2.2
@@ -750,7 +784,7 @@ listed below.
      - Restarted at the first block of each chirp recorded in the buffer,
        then following its writes. Final when the buffer closes.
    * - SNAP[b]
-     - Spec section 9.1
+     - Specification, section 9.1
      - Complete 31 cycles after each accepted ramp start whose chirp will
        fill buffer b. With CORR_EN clear the loader writes the snapshot of
        the buffer that the next recorded chirp will fill.
