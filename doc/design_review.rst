@@ -37,7 +37,7 @@ The first review covered operation, limits, mode changes and budgets.
        c(n+2) = c(n+1) + e - c(n), which cycles with a period of six chirps.
      - Serious
      - The loader copies the set into a snapshot tied to the history buffer,
-       and the fit writes snapshot plus correction (spec 9.2, 10.4).
+       and the fit writes snapshot plus correction (specification 9.2, 10.4).
      - Bench run ``test=closed_loop``: eight chirps on one profile with a cubic
        error, then mixed profiles.
    * - 2
@@ -45,7 +45,7 @@ The first review covered operation, limits, mode changes and budgets.
        loads a random polynomial into the NCO.
      - Serious
      - Eight profile-valid flags cleared by rst_smp_n. An invalid profile
-       loads zeros (spec 9.1, 9.2).
+       loads zeros (specification 9.1, 9.2).
      - Bench run ``test=profiles`` and the sign-off gate simulations from
        random and all-ones starts (run r011).
    * - 3
@@ -55,14 +55,14 @@ The first review covered operation, limits, mode changes and budgets.
      - Serious
      - Each reset is synchronized into the other domain and clears that
        side's handshake. Accesses in flight end with status 0x03
-       (spec 11.3).
+       (specification 11.3).
      - Bench run ``test=resets``.
    * - 4
      - Chirps of 7,400 or 8,192 cycles put a ramp start into a running fit
        or its write-out, and the NCO can load a half-new set.
      - Serious
      - Abort on buffer reuse, per-buffer sample counts, loader priority,
-       release only on the last word (spec 9.3, 10.5).
+       release only on the last word (specification 9.3, 10.5).
      - Bench run ``test=short_chirps`` with the write-out sweep and the
        store's port assertions.
    * - 5
@@ -71,13 +71,14 @@ The first review covered operation, limits, mode changes and budgets.
      - Serious
      - A free-running 16-cycle frame. Ramp start restarts only the NCO and
        the per-chirp counters, and the frame phase is kept with the history
-       (spec 2.1, 2.2).
-     - Bench run ``test=interruptions``, which ends with the chirp-lengths case (output interval 16).
+       (specification 2.1, 2.2).
+     - Bench run ``test=interruptions``, which ends with the chirp-lengths
+       case (output interval 16).
    * - 6
      - Gating the CORDIC between fits drops the end of each chirp's history.
      - Serious
      - The CORDIC and history writer are never gated while correction is
-       enabled (spec 11.1).
+       enabled (specification 11.1).
      - Bench run ``test=workload``: 1,024 entries per chirp and the history
        sums against the model.
    * - 7
@@ -142,21 +143,21 @@ The second review covered the plan and requirements again, reading only.
      - Serious
      - A per-profile shift s stores one entry in 2^s blocks, the fit's time
        base is scaled by 2^s, and writing stops when the buffer is full
-       (spec 8.3, 10.1).
+       (specification 8.3, 10.1).
      - Bench run ``test=long_chirp``.
    * - 13
      - The same deviation was corrected in both the generator and the NCO,
        so the loop swings between +E and -E.
      - Serious
      - One total T = P + R + correction. P is T rounded to the generator's
-       16 bits and R = T - P (spec 10.4).
+       16 bits and R = T - P (specification 10.4).
      - Bench run ``test=closed_loop`` with the generator model applying P.
    * - 14
      - With one slot per profile, a ring rewrite or a fit's write-out that
        meets a ramp start leaves the NCO a mixture of old and new words.
      - Serious
      - Two banks per profile, switched by the write of the last word. A ramp
-       start aborts a write-out that holds its buffer (spec 9.1, 10.5).
+       start aborts a write-out that holds its buffer (specification 9.1, 10.5).
      - Bench runs ``test=short_chirps`` and ``test=registers``.
    * - 15
      - u_coef_ram, clocked early, can change its output 1 ns after its next
@@ -164,8 +165,8 @@ The second review covered the plan and requirements again, reading only.
        simulation both miss it.
      - Serious
      - Reads of u_coef_ram are captured on the macro's own early clock, then
-       passed on (spec 12). The schedule solve adds a hold bound from each
-       SRAM's next rising edge.
+       passed on (specification 12). The schedule solve adds a hold bound
+       from each SRAM's next rising edge.
      - The post-route comparison with the skew plan and hold at ff in
        sign-off's slack check (run r011).
    * - 16
@@ -173,7 +174,8 @@ The second review covered the plan and requirements again, reading only.
        one cycle before the reset does, so a lost write is reported done.
      - Serious
      - Resets cross with asynchronous assertion, and the toggles take two
-       more flops than the reset. The held words have no reset (spec 11.3).
+       more flops than the reset. The held words have no reset
+       (specification 11.3).
      - Bench run ``test=resets`` sweeping the reset over each handshake
        cycle.
    * - 17
@@ -181,7 +183,7 @@ The second review covered the plan and requirements again, reading only.
        alignment, because two full data beats carry no marker.
      - Serious
      - Frames of three beats with a header, sent whole or dropped whole and
-       counted, never queued (spec 7).
+       counted, never queued (specification 7).
      - Bench run ``test=credit_stall``.
 
 4. Changes after the plan
@@ -207,7 +209,7 @@ below. Each change was reviewed against the same cases as the plan.
      - Carry-save difference registers with a 4:2 compression per step and
        a resolve stage for the phase only, outside the loops. The
        difference registers run one sample ahead, so every LO still meets
-       its sample (spec 3).
+       its sample (specification 3).
      - Every bench run, bit-exact against the model, and run r005.
 
 5. Findings on the corrected clock plan
@@ -233,38 +235,40 @@ delays. Four faults were found.
        3.85 to 4.19 ns at ss. With nominal at 4.16 ns, chirp_launch would
        need 2.16 ns or more, past its 2.1 ns limit.
      - Serious
-     - clk_smp pin and mux on the band centre line; chirp output pins
-       bunched at the west end of the south span; a stage budget measured
-       on the placement before the structure was chosen; fewer, wider
-       levels with the root beside the mux (spec 12.1, 12.2).
+     - The clk_smp pin and mux stand on the band centre line, and the chirp
+       output pins are bunched at the west end of the south span. A stage
+       budget was measured on the placement before the structure was
+       chosen, and the tree has fewer, wider levels with the root beside
+       the mux (specification 12.1, 12.2).
      - The clock stage probes of run r012 and the clock report after the
-       tree (nominal at ss; chirp_launch against nominal less 2.0 ns).
+       tree (nominal at ss, and chirp_launch against nominal less 2.0 ns).
    * - 20
-     - A cloned clock gate cannot drive a 150 ps leaf cluster: an sdlclkp_4
-       meets 150 ps at tt only up to about 0.047 pF, about six registers.
+     - A cloned clock gate cannot drive a 150 ps leaf cluster, because an
+       sdlclkp_4 meets 150 ps at tt only up to about 0.047 pF (about six
+       registers).
      - Serious
-     - The gate level is a tree level: each gate cell drives at most three
+     - The gate level is a tree level. Each gate cell drives at most three
        clkbuf_16 leaves, and ungated leaves pass the same cell with its
-       enable tied high (spec 12.1).
+       enable tied high (specification 12.1).
      - Sign-off's clock-pin slew at tt (run r011, open), and the spread in
        the clock report (run r012).
    * - 21
      - A scheduled register on a mean-timed port path leaves sign-off's
-       port window at any offset beyond 0.35 ns (run r011:
-       u_history/captured[46], 0.537 ns from the mean).
+       port window at any offset beyond 0.35 ns (u_history/captured[46] at
+       0.537 ns from the mean in run r011).
      - Serious
      - The planner leaves registers on ADC and FFT port paths out of every
-       group, and scan chains start and end on nominal flops (spec 12).
+       group, and scan chains start and end on nominal flops (specification 12).
      - The clock report's port registers after the tree and on global
        routes (run r012), and sign-off's port skew in both modes (run r011,
        before the fix).
    * - 22
-     - A delay cell on a leaf net breaks the 150 ps clock slew: a
+     - A delay cell on a leaf net breaks the 150 ps clock slew, since a
        clkdlybuf4s50_2 gives 0.67 ns of slew at 0.13 pF at tt.
      - Serious
      - Late groups have leaves and gate cells of their own, and their delay
-       goes between the gate cells and the leaves; early groups take their
-       delay ahead of the tap (spec 12.1).
+       goes between the gate cells and the leaves. Early groups take their
+       delay ahead of the tap (specification 12.1).
      - Sign-off's clock-pin slew at tt (run r011, open), and each group
        against plan in the clock report (run r012).
 
@@ -307,7 +311,7 @@ r012's probe alone. The findings and their dispositions are below.
      - Serious
      - The level-1 buffers were measured within 0.06 ns of each other from
        west to east on placement estimates. On the global routes the
-       spread rose to 0.84 ns, since the root net's wire took 0.33 ns; the
+       spread rose to 0.84 ns, since the root net's wire took 0.33 ns. The
        upper clock nets now take a double-width rule, which gave 0.53 ns
        (run r012, section 7).
      - The clock report after routing (run r011) and on global routes with
@@ -322,7 +326,7 @@ r012's probe alone. The findings and their dispositions are below.
        section 3) and the clock report after routing (run r011, section 4).
    * - 27
      - The gate-cell copies were named from a whole dictionary, with
-       spaces, so the netlist would not have been legal; the tied-high
+       spaces, so the netlist would not have been legal. The tied-high
        gate cells might defeat the equivalence proof.
      - Serious
      - The copy names are fixed. Sign-off's equiv and structure checks pass
@@ -335,16 +339,16 @@ r012's probe alone. The findings and their dispositions are below.
      - Minor
      - No change. No chain crosses between the domains (chain 7 holds the
        clk_ring flops alone), and the delay keeps the ring registers near
-       the shift mean, which sign-off's port window judges in shift (run
-       r011: 6.04 ns apart without it).
+       the shift mean, which sign-off's port window judges in shift (6.04 ns
+       apart without it in run r011).
      - Sign-off's clocks check in shift (run r011) and the clk_scan arrivals
        in the clock stage's report (run r012).
    * - 29
      - The budget gives no clock slew at tt and no falling-edge arrival at
        the SRAM clock pins.
      - Minor
-     - Clock slew at tt is judged by sign-off at every register clock pin;
-       the SRAM reads are timed on the falling edge by sign-off's slack
+     - Clock slew at tt is judged by sign-off at every register clock pin,
+       and the SRAM reads are timed on the falling edge by sign-off's slack
        check at every corner.
      - Sign-off's clocks and slack checks (run r011).
 
@@ -353,8 +357,9 @@ r012's probe alone. The findings and their dispositions are below.
 
 The specification and the interface were checked against the frozen RTL
 wherever two requests can meet on one address or resource, and the
-documents were corrected to the RTL where it meets the requirements. The
-findings are listed below.
+documents were corrected to the RTL where it meets the requirements. Where
+the RTL departs from them, the documents state what the RTL does and the
+row says so. The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +378,7 @@ findings are listed below.
      - Minor
      - The specification and the interface state that a request taken by
        clk_smp is performed and one not taken is dropped, with the clk_ring
-       edges that bound the take (spec 11.3, interface 2.4).
+       edges that bound the take (specification 11.3, interface 2.4).
      - Bench run ``test=resets``, whose sweeps pulse rst_ring_n in every
        cycle of a write (odd seeds) or of a COEF word 13 write (even seeds)
        and check that each is performed at most once, and run r010, section
@@ -498,8 +503,9 @@ findings are listed below.
      - Fixed in the RTL. A ring set is committed in the cycle after its
        word 13 write, with an idle chirp writer reading word 0 in that
        cycle, and a ramp start accepted in the commit cycle holds the commit
-       until the loader lets go, so that it loads the old set. The bench now sweeps an accepted ramp start over
-       every cycle from 12 before word 0 of a ring commit to 10 after it,
+       until the loader lets go, so that it loads the old set. The bench now
+       sweeps an accepted ramp start over every cycle from 12 before word 0
+       of a ring commit to 10 after it,
        with CORR_EN clear and NCO_RUN set. Each trial must run the NCO on
        the old set up to five cycles before word 0 and on the new set from
        four cycles before it, as channel 0 shows in the first 24 blocks.
@@ -516,3 +522,29 @@ findings are listed below.
        seven cycles with the port free and by 38 cycles where the load meets
        the set. The run passes on commit 5f40af2, with the RTL fix
        (be1dc66), together with the other nine runs.
+   * - 38
+     - A ramp start accepted in the cycle in which the previous chirp on its
+       buffer closes finds the buffer still filling, so it drops nothing,
+       and the close in that cycle still sees the buffer unclaimed. The
+       buffer closes as waiting, its fit starts in the next cycle, and the
+       new chirp records into the buffer while the fit reads it, with the
+       new chirp's snapshot and no abort. Only a chirp of under 128 cycles
+       before the ramp start can put the close in that cycle.
+     - Minor
+     - None in the frozen RTL (dcr_history). The specification and the
+       interface state the outcome (specification 10.5, interface 5). It
+       departs from the rule that a ramp start aborts a fit that reads its
+       buffer (Bolsena-DCR architecture, section 3).
+     - None. No bench run places a ramp start in the cycle of a close on
+       its buffer, so the case is open.
+   * - 39
+     - The interface said that a commit meeting a set that is being sent
+       waits until that set is done. In the commit cycle the chirp writer
+       queues the commit without advancing, so the word that it reads in
+       that cycle would be sent twice.
+     - None
+     - None in the RTL. Commits come at least one ring transaction or one
+       fit apart, longer than a set takes, so the case cannot arise from the
+       ports. The interface states both (interface 3, 5).
+     - None. The case cannot be reached from the ports, so no bench run
+       covers it.
