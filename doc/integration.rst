@@ -107,28 +107,27 @@ north edge, east of the north SRAM row.
 The three clocks are listed below with their insertion delay from the clock
 pin to the registers. Each delay is the mean arrival of the registers named,
 taken midway between early and late, at ss (1.60 V, 100 C) and ff (1.95 V,
--40 C). The func figures were measured on the final database of run r019
+-40 C). The func figures were measured on the final database of run r020
 with extracted parasitics. The shift figures were measured after the clock
-tree stage of run r017 on placement estimates, with clk_scan beside
-clk_smp and the first tree structure of that run, since the final stage
-reports func alone.
+tree stage of the same layout on placement estimates with the fitted wire
+values, since the final stage reports func alone.
 
 =========  =========  ======  ===============================  ======  ======  ======
 Clock      Period ns  Mode    Registers                        ss ns   ff ns   Run
 =========  =========  ======  ===============================  ======  ======  ======
-clk_smp    12.0       func    Nominal (registers at no         3.705   1.310   r019
+clk_smp    12.0       func    Nominal (registers at no         3.638   1.290   r020
                               offset)
-clk_smp    12.0       func    chirp_launch, early tap          1.801   0.659   r019
-clk_ring   50.0       func    All                              2.159   0.813   r019
-clk_scan   40.0       shift   clk_smp registers                3.912   1.513   r017
-clk_scan   40.0       shift   clk_ring registers               3.942   1.511   r017
+clk_smp    12.0       func    chirp_launch, early tap          1.810   0.663   r020
+clk_ring   50.0       func    All                              2.172   0.820   r020
+clk_scan   40.0       shift   clk_smp registers                3.980   1.412   r020
+clk_scan   40.0       shift   clk_ring registers               4.040   1.483   r020
 =========  =========  ======  ===============================  ======  ======  ======
 
-In run r019 the nominal clk_smp registers lie between 3.268 and 4.045 ns at
-ss and between 1.159 and 1.420 ns at ff. The chirp_launch group holds the
+In run r020 the nominal clk_smp registers lie between 3.289 and 3.910 ns at
+ss and between 1.166 and 1.380 ns at ff. The chirp_launch group holds the
 chirp output registers, the clock of u_coef_ram and its read capture
 registers. The other offset groups and their offsets are given in the skew
-plan. Sign-off's clocks check passed in both modes in run r019, with every
+plan. Sign-off's clocks check passed in both modes in run r020, with every
 port register inside its window of the mean arrival.
 
 The clocks are related as below.

@@ -267,3 +267,18 @@ reach.
      - 0
      - -
      - 1,046,121
+   * - r020 fitted RC sign-off
+     - 61dfc2e, bfe054e to a97ce09
+     - The layout built with wire values fitted to extraction, routed in
+       2 h 9 min without violations (169 antenna nets, round stopped);
+       final database and recorded sign-off (SIGNOFF FAIL: crossings on a
+       lockup after a synchronizer stage, a stale electrical row; setup
+       and antenna open); scan start and port-register buffers fixed
+       after it
+     - -0.064 (sign-off, func)
+     - -0.06
+     - met
+     - none
+     - 0
+     - -
+     - 1,074,262
