@@ -42,6 +42,50 @@ estimate_parasitics -global_routing
 set before [masters]
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+
+# Registers of failing output paths
+# Setup repair left port registers that drive a long wire into the
+# port's buffer chain (chirp_addr[2]: 98 fF at 0.72 ns of slew on Q, run
+# r020). Each gets a buffer beside it for every load but its scan
+# successor. insert_buffer ignores -location for a single load, so the
+# buffer is moved to the register before legalisation.
+set port_buffers 0
+foreach port [get_ports -filter "direction==output"] {
+    set slack [get_property $port slack_max]
+    if {$slack eq "" || $slack >= $setup_margin} {
+        continue
+    }
+    set net [get_nets [get_full_name $port]]
+    set cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+    while {[string match sky130_fd_sc_hd__buf_* [get_property $cell ref_name]]} {
+        set net  [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+        set cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+    }
+    set register [sta::sta_to_db_inst $cell]
+    if {![[$register getMaster] isSequential]} {
+        continue
+    }
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+        if {[get_property $pin lib_pin_name] ne "SCD"} {
+            lappend loads $pin
+        }
+    }
+    set q_net    [sta::sta_to_db_net $net]
+    incr port_buffers
+    insert_buffer -buffer_cell $port_register_buffer -net [get_full_name $net] -load_pins $loads \
+        -buffer_name port_register_buf$port_buffers -net_name port_register_net$port_buffers
+    lassign [$register getLocation] x y
+    foreach iterm [$q_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getMaster] eq [[ord::get_db] findMaster $port_register_buffer] && [$iterm isInputSignal]} {
+            $inst setLocation $x $y
+        }
+    }
+    puts [format "port register buffer: %s, %s slack %.3f ns" [get_full_name $cell] [get_full_name $port] $slack]
+}
+estimate_parasitics -global_routing
+
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
     -max_utilization $repair_utilization
 mend_hold $hold_delay_cell $hold_margin $hold_setup_cost $hold_mend_rounds global_routing

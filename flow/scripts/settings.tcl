@@ -85,6 +85,7 @@ set repair_utilization   70
 set slew_margin          20
 set cap_margin           20
 set setup_margin         0.0
+set port_register_buffer sky130_fd_sc_hd__buf_8
 
 # ==================================================================
 # Scan
