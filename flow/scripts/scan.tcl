@@ -247,8 +247,12 @@ foreach chain $chains {
         error "chain $index: no flop that can end it"
     }
     set chain [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
+    # The first flop also feeds logic: a lockup may follow it, and a
+    # synchronizer's first stage that fed one failed the crossings check
+    # (u_rst_sync_ring_to_smp/stage[0], run r020).
     for {set start 0} {$start < [llength $chain] - 1} {incr start} {
-        if {[group [lindex $chain $start]] eq "nominal"} {
+        set flop [lindex $chain $start]
+        if {[group $flop] eq "nominal" && [feeds_logic $flop]} {
             break
         }
     }
@@ -263,6 +267,9 @@ foreach chain $chains {
     set step    0
     foreach flop $chain {
         if {$last ne "" && [offset $last] < [offset $flop]} {
+            if {[regexp {sync[^/]*/stage\\\[0\\\]} [$last getName]]} {
+                error "chain $index: lockup after the synchronizer stage [$last getName]"
+            }
             set name   "scan_lockup_${index}_$step"
             set lockup [odb::dbInst_create $block $lockup_master $name]
             set output [odb::dbNet_create $block ${name}_q]
