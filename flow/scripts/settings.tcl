@@ -176,9 +176,10 @@ set antenna_ratio_margin 30
 # Detailed route and fill
 # ==================================================================
 
-# Each round routes the whole block again, over an hour in run r017, so
-# one round is all that a run inside a working day allows
-set antenna_route_rounds 1
+# Each round routes the whole block again, over an hour in runs r017 and
+# r020, and a run from a clean checkout with one round would not end
+# inside a working day, so the route stage takes none
+set antenna_route_rounds 0
 # Nets within this share of the limit get diodes as well: u_irls/u_pass
 # unit_q[92] stayed 26% over after three rounds without it (run r009)
 set antenna_route_margin 10
