@@ -177,9 +177,15 @@ the chirp outputs met their budget with the extracted parasitics.
 The scan fix, the port-register buffers and a route stage without an
 antenna round were taken from the scan stage onwards in a build folder of
 their own on 8 threads, beside the sign-off of this run. The scan stage
-took 6 minutes, placement 14.5 minutes and the clock stage 14 minutes.
-The global-route stage had not finished when this record was written, so
-its figures are not given here.
+took 6 minutes, placement 14.5 minutes, the clock stage 14 minutes and
+the global-route stage 72 minutes. The chains came out as before, and the
+clock stage's figures equal those of run r019, section 7 (setup -0.221
+ns, nominal 3.764 ns, spread 0.887 ns). The global-route stage, on 8
+threads where run r019 used 4, ended without overflow at -3.231 ns in func
+at ss before the repair stage (-3.075 ns on 4 threads), with hold buffers
+at 0.87% of the cell area (0.53%). The repair stage on global routes was
+still running when this record was written, so its figures are not given
+here.
 
 8. Hand-off views and own scripts
 =================================
@@ -210,4 +216,5 @@ written. A run from a clean checkout builds every file once, in order.
   ramp_capture off plan by 0.21 and 0.26 ns.
 * Crossings: fixed in the scan stage (section 5), not yet in a routed
   layout.
-* The global-route and repair figures of the rebuild in section 7.
+* The repair figures of the rebuild in section 7, and its detailed route
+  and sign-off from a clean checkout.
