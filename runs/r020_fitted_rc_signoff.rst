@@ -177,8 +177,9 @@ the chirp outputs met their budget with the extracted parasitics.
 The scan fix, the port-register buffers and a route stage without an
 antenna round were taken from the scan stage onwards in a build folder of
 their own on 8 threads, beside the sign-off of this run. The scan stage
-took 6 minutes, placement 14.5 minutes, the clock stage 14 minutes and
-the global-route stage 72 minutes. The chains came out as before, and the
+took 6 minutes, placement 14.5 minutes, the clock stage 14 minutes, and
+the global-route stage reported after about 100 minutes beside the
+sign-off. The chains came out as before, and the
 clock stage's figures equal those of run r019, section 7 (setup -0.221
 ns, nominal 3.764 ns, spread 0.887 ns). The global-route stage, on 8
 threads where run r019 used 4, ended without overflow at -3.231 ns in func
