@@ -58,8 +58,9 @@ foreach inst [$block getInsts] {
         set kind fill
     } else {
         set kind cells
-        # Hold repair names its delay cells hold<N>
-        if {[string match hold* [$inst getName]]} {
+        # Hold repair names its delay cells hold<N>, inside the module of
+        # the pin that it mends
+        if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
             dict set areas hold [expr {[dict get $areas hold] + $area}]
             incr hold_count
         }
