@@ -6,23 +6,26 @@
 RTL freeze
 ==========
 
+1. Freeze
+=========
+
 The RTL is frozen at commit ad61d8b. The files under rtl/ have not changed
 since then, and the first full pass through the clock tree and routing
 (run r009) is built from them. Any later change to rtl/ needs a reason
 from a report, a review finding or a failing test, named in its commit
 and in the run that follows it.
 
-At freeze the testbench gave these figures on the frozen RTL:
+The testbench gave the figures below on the frozen RTL.
 
 =============================  ===========================  ==============
 Figure                         Measured                     Run
 =============================  ===========================  ==============
-Bench runs                     10 of 10 pass                CI on 92d1170
+Testbench runs                 10 of 10 pass                CI on 92d1170
 Output interval per channel    16 cycles                    CI on 92d1170
 Fit load, ramp start to last   12,195 cycles                CI on 92d1170
-Mutants                        both items pass, 26 of 30    CI on 92d1170
-                               and 18 of 20 caught; six     and the mutant
-                               survivors, argued            runs of r008
+Mutants                        Both items pass, with 26 of  CI on 92d1170
+                               30 and 18 of 20 caught. The  and the mutant
+                               six survivors were argued    runs of r008
                                equivalent in r008 and r010  and r010
 Line coverage                  99.80%                       coverage run on
                                                             92d1170
@@ -33,31 +36,31 @@ Branch coverage                99.36%                       coverage run on
 Four coverage exclusions stand in the sign-off configuration, each with
 its reason. Coverage joins the CI run from this freeze on.
 
-Changes after freeze
-====================
+2. Changes after freeze
+=======================
 
 One change has been made to rtl/ since the freeze, in
 rtl/dcr_coef_store.sv (commits a2fc6a9 and be1dc66, merged in 782d5b2).
-Its reason is the failing bench run test=short_chirps (review findings 34
-and 37): a ramp start five cycles before word 0 of a new set found the set
-committed, while word 0 reached the chirp generator 36 cycles after the
-pulse. A set, from a fit or from the ring, is now committed in the cycle
-after its word 13 write, and a ramp start accepted in that cycle refuses
-the commit. The layout runs r009 to r016 are built from the RTL before
-the change, so the next layout is built again from synthesis.
+Its reason is the failing testbench run test=short_chirps (review findings
+34 and 37). In that run a ramp start five cycles before word 0 of a new set
+found the set committed, while word 0 reached the chirp generator 36 cycles
+after the pulse. A set, from a fit or from the ring, is now committed in
+the cycle after its word 13 write, and a ramp start accepted in that cycle
+refuses the commit. The layout runs r009 to r016 are built from the RTL
+before the change, so the next layout is built again from synthesis.
 
-The testbench gave these figures on the changed RTL, in a partial
+The testbench gave the figures below on the changed RTL, in a partial
 sign-off run (lock, design, bench, mutants and coverage) on commit
-5f40af2:
+5f40af2.
 
 =============================  ===========================
 Figure                         Measured
 =============================  ===========================
-Bench runs                     10 of 10 pass, 57.3 s
+Testbench runs                 10 of 10 pass, 57.3 s
 Output interval per channel    16 cycles
 Fit load, ramp start to last   12,195 cycles
 Mutants                        86.7% of all and 95% in
-                               control caught; the five
+                               control caught. The five
                                survivors are those argued
                                equivalent in r008 and r010
 Line coverage                  99.52%
