@@ -11,11 +11,11 @@ Bolsena-DCR design review
 
 The plan was reviewed against the requirements before design work started,
 and again when the specification was written. Each finding is a case that
-fails on the plan as it stood, worked through step by step. The table below
-gives each finding, its severity, the fix now in the specification, and the
-testbench run or flow run that covers it. Bench runs are named by their
-plusargs in tb/bolsena_dcr_tb.sv, and flow runs by the number of their
-record in runs/.
+fails on the plan as it stood, worked through step by step. The tables
+below give each finding, its severity, the fix now in the specification,
+and the testbench run or flow run that covers it. Testbench runs are named
+by their plusargs in tb/bolsena_dcr_tb.sv, and flow runs by the number of
+their record in runs/.
 
 2. Findings on the plan
 =======================
@@ -38,15 +38,15 @@ The first review covered operation, limits, mode changes and budgets.
      - Serious
      - The loader copies the set into a snapshot tied to the history buffer,
        and the fit writes snapshot plus correction (specification 9.2, 10.4).
-     - Bench run ``test=closed_loop``: eight chirps on one profile with a cubic
-       error, then mixed profiles.
+     - Testbench run ``test=closed_loop``, with eight chirps on one profile
+       with a cubic error, then mixed profiles.
    * - 2
      - u_coef_ram holds random bits at power-up, and the first ramp start
        loads a random polynomial into the NCO.
      - Serious
      - Eight profile-valid flags cleared by rst_smp_n. An invalid profile
        loads zeros (specification 9.1, 9.2).
-     - Bench run ``test=profiles`` and the sign-off gate simulations from
+     - Testbench run ``test=profiles`` and the sign-off gate simulations from
        random and all-ones starts (run r011).
    * - 3
      - rst_ring_n alone after an odd number of writes clears the request
@@ -56,14 +56,14 @@ The first review covered operation, limits, mode changes and budgets.
      - Each reset is synchronized into the other domain and clears that
        side's handshake. Accesses in flight end with status 0x03
        (specification 11.3).
-     - Bench run ``test=resets``.
+     - Testbench run ``test=resets``.
    * - 4
      - Chirps of 7,400 or 8,192 cycles put a ramp start into a running fit
        or its write-out, and the NCO can load a half-new set.
      - Serious
      - Abort on buffer reuse, per-buffer sample counts, loader priority,
        release only on the last word (specification 9.3, 10.5).
-     - Bench run ``test=short_chirps`` with the write-out sweep and the
+     - Testbench run ``test=short_chirps`` with the write-out sweep and the
        store's port assertions.
    * - 5
      - Restarting the decimation phase at each ramp start gives gaps of 23 or
@@ -72,15 +72,15 @@ The first review covered operation, limits, mode changes and budgets.
      - A free-running 16-cycle frame. Ramp start restarts only the NCO and
        the per-chirp counters, and the frame phase is kept with the history
        (specification 2.1, 2.2).
-     - Bench run ``test=interruptions``, which ends with the chirp-lengths
+     - Testbench run ``test=interruptions``, which ends with the chirp-lengths
        case (output interval 16).
    * - 6
      - Gating the CORDIC between fits drops the end of each chirp's history.
      - Serious
      - The CORDIC and history writer are never gated while correction is
        enabled (specification 11.1).
-     - Bench run ``test=workload``: 1,024 entries per chirp and the history
-       sums against the model.
+     - Testbench run ``test=workload``, with 1,024 entries per chirp and the
+       history sums against the model.
    * - 7
      - A chain step from a ramp_capture flop at 1.5 ns to a nominal flop at
        3.5 ns misses hold by 1.16 ns at ss in shift.
@@ -144,21 +144,22 @@ The second review covered the plan and requirements again, reading only.
      - A per-profile shift s stores one entry in 2^s blocks, the fit's time
        base is scaled by 2^s, and writing stops when the buffer is full
        (specification 8.3, 10.1).
-     - Bench run ``test=long_chirp``.
+     - Testbench run ``test=long_chirp``.
    * - 13
      - The same deviation was corrected in both the generator and the NCO,
        so the loop swings between +E and -E.
      - Serious
      - One total T = P + R + correction. P is T rounded to the generator's
        16 bits and R = T - P (specification 10.4).
-     - Bench run ``test=closed_loop`` with the generator model applying P.
+     - Testbench run ``test=closed_loop`` with the generator model applying P.
    * - 14
      - With one slot per profile, a ring rewrite or a fit's write-out that
        meets a ramp start leaves the NCO a mixture of old and new words.
      - Serious
      - Two banks per profile, switched by the write of the last word. A ramp
-       start aborts a write-out that holds its buffer (specification 9.1, 10.5).
-     - Bench runs ``test=short_chirps`` and ``test=registers``.
+       start aborts a write-out that holds its buffer (specification 9.1,
+       10.5).
+     - Testbench runs ``test=short_chirps`` and ``test=registers``.
    * - 15
      - u_coef_ram, clocked early, can change its output 1 ns after its next
        rising edge, before nominal capture registers take it. Liberty and RTL
@@ -176,7 +177,7 @@ The second review covered the plan and requirements again, reading only.
      - Resets cross with asynchronous assertion, and the toggles take two
        more flops than the reset. The held words have no reset
        (specification 11.3).
-     - Bench run ``test=resets`` sweeping the reset over each handshake
+     - Testbench run ``test=resets`` sweeping the reset over each handshake
        cycle.
    * - 17
      - After a credit stall the link cannot recover channel pairing or chirp
@@ -184,7 +185,7 @@ The second review covered the plan and requirements again, reading only.
      - Serious
      - Frames of three beats with a header, sent whole or dropped whole and
        counted, never queued (specification 7).
-     - Bench run ``test=credit_stall``.
+     - Testbench run ``test=credit_stall``.
 
 4. Changes after the plan
 =========================
@@ -210,7 +211,7 @@ below. Each change was reviewed against the same cases as the plan.
        a resolve stage for the phase only, outside the loops. The
        difference registers run one sample ahead, so every LO still meets
        its sample (specification 3).
-     - Every bench run, bit-exact against the model, and run r005.
+     - Every testbench run, bit-exact against the model, and run r005.
 
 5. Findings on the corrected clock plan
 =======================================
@@ -258,7 +259,8 @@ delays. Four faults were found.
        0.537 ns from the mean in run r011).
      - Serious
      - The planner leaves registers on ADC and FFT port paths out of every
-       group, and scan chains start and end on nominal flops (specification 12).
+       group, and scan chains start and end on nominal flops (specification
+       12).
      - The clock report's port registers after the tree and on global
        routes (run r012), and sign-off's port skew in both modes (run r011,
        before the fix).
@@ -379,7 +381,7 @@ row says so. The findings are listed below.
      - The specification and the interface state that a request taken by
        clk_smp is performed and one not taken is dropped, with the clk_ring
        edges that bound the take (specification 11.3, interface 2.4).
-     - Bench run ``test=resets``, whose sweeps pulse rst_ring_n in every
+     - Testbench run ``test=resets``, whose sweeps pulse rst_ring_n in every
        cycle of a write (odd seeds) or of a COEF word 13 write (even seeds)
        and check that each is performed at most once, and run r010, section
        3, for the write that waits for the loader.
@@ -390,7 +392,7 @@ row says so. The findings are listed below.
      - Minor
      - They are given as those of the last committed fit, with the cycle in
        which they change (interface 2.2, 6).
-     - Bench run ``test=interruptions``, which checks the fit status after
+     - Testbench run ``test=interruptions``, which checks the fit status after
        an abort in the solve, a skip and a clear of CORR_EN.
    * - 32
      - A frame whose first byte is sampled two clk_ring edges before the
@@ -402,13 +404,13 @@ row says so. The findings are listed below.
      - None in the frozen RTL. The interface states the decode rule at the
        reset release (interface 2.4), and the master must not send while
        rst_ring_n is low.
-     - Bench run ``test=resets`` sends a write to IF_WORD whose first byte
+     - Testbench run ``test=resets`` sends a write to IF_WORD whose first byte
        is sampled two clk_ring edges before the first edge with rst_ring_n
        high. Its last three bytes, sampled from the third edge on, must be
        answered as a read of ID (echo 0x35, status 0x00, the ID value), no
        other response may follow, and IF_WORD must be unchanged.
    * - 33
-     - The bench accepts either outcome at four boundaries that the
+     - The testbench accepts either outcome at four boundaries that the
        interface now states to the cycle: CORR_EN cleared in the commit
        cycle, the take window after rst_ring_n (edges 3 and 4), the
        last-byte rule after rst_smp_n, and the 12-cycle window in which a
@@ -417,17 +419,17 @@ row says so. The findings are listed below.
      - Minor
      - None in the RTL. The interface gives each boundary (interface 2.4,
        3 and 5).
-     - Bench run ``test=interruptions`` finds the clk_smp cycle of a CTRL
+     - Testbench run ``test=interruptions`` finds the clk_smp cycle of a CTRL
        write from the first ramp start that it records, and the commit cycle
        of an idle fit from the last ramp start that aborts the fit. It then
        clears CORR_EN in the commit cycle, where the commit must stand and be
        counted in FIT_COUNT, and one cycle earlier, where the fit must abort.
-       Bench run ``test=resets`` requires each unanswered request of its
+       Testbench run ``test=resets`` requires each unanswered request of its
        rst_ring_n sweeps to be dropped when the reset falls before edge 3
        after the last byte and performed when it falls after edge 4. It also
        sends writes whose last byte is sampled at edges 0 to 11 of the
        rst_smp_n release, which must be answered 0x03 and not performed up to
-       edge 2 and performed from edge 3 on. Bench run ``test=short_chirps``
+       edge 2 and performed from edge 3 on. Testbench run ``test=short_chirps``
        requires the sweep's ramp starts to abort the fit up to five cycles
        before word 0 of the set with the port free and to find the set
        committed from four cycles before it, word 0 of a set committed before
@@ -453,7 +455,7 @@ row says so. The findings are listed below.
        set committed and word 0 follows within four cycles. A refused commit
        leaves the store unchanged, and the fit is aborted or writes word 13
        again after the load.
-     - Bench runs ``test=short_chirps`` and ``test=interruptions`` pass on
+     - Testbench runs ``test=short_chirps`` and ``test=interruptions`` pass on
        commit a2fc6a9. The sweep aborts the fit up to five cycles before
        word 0 and finds the set committed from four cycles before it. The idle
        fits abort up to five cycles before word 0, and a clear of CORR_EN in
@@ -467,23 +469,23 @@ row says so. The findings are listed below.
        filler read that sets the parity ran in all 460 trials of seed 1. So
        every interrupted request meets the same parity, and the second
        pass only varies the alignment of clk_ring to clk_smp.
-     - Minor (bench)
-     - Fixed in the bench. The filler read of each trial follows the
+     - Minor (testbench)
+     - Fixed in the testbench. The filler read of each trial follows the
        requests answered 0x00 to 0x02 since the last reset, whose count
        gives the toggles' parity, so half of the trials interrupt a request
        at odd parity. The run prints the trials at each parity for each
        reset and fails if a reset meets one parity only.
-     - Bench runs ``test=resets,seed=1`` (rst_ring_n 115 trials at even
+     - Testbench runs ``test=resets,seed=1`` (rst_ring_n 115 trials at even
        parity and 115 at odd, rst_smp_n 58 and 57, both resets 58 and 57)
        and ``test=resets,seed=2`` (rst_ring_n 116 and 114, rst_smp_n 116
        and 114), both passing on commit d79eebd.
    * - 36
      - Link frames after the last one that a case expects (in the case's
-       tail) are ignored by the bench rather than compared or counted.
-     - Minor (bench)
-     - Fixed in the bench and the cases. The model lists the frame of every
+       tail) are ignored by the testbench rather than compared or counted.
+     - Minor (testbench)
+     - Fixed in the testbench and the cases. The model lists the frame of every
        block that ends before the end of the case, tail included, and the
-       bench compares each frame whose block ends inside the case up to the
+       testbench compares each frame whose block ends inside the case up to the
        first frame after the end. A frame beyond the list is an error.
      - Every case run on commit d79eebd, without a mismatch or an extra
        frame: ``test=workload`` compares 6,026 frames (906 in the tail),
@@ -497,22 +499,21 @@ row says so. The findings are listed below.
        set. Word 0 then reaches the chirp generator 36 cycles after the
        pulse, held back by the loader. The interface gives ring commits the
        same window as fits, from four cycles before word 0 up to word 7,
-       with word 0 within four cycles of the pulse (interface 3). The bench
+       with word 0 within four cycles of the pulse (interface 3). The testbench
        swept ramp starts only around the word 0 of a fit.
      - Minor
-     - Fixed in the RTL. A ring set is committed in the cycle after its
-       word 13 write, with an idle chirp writer reading word 0 in that
-       cycle, and a ramp start accepted in the commit cycle holds the commit
-       until the loader lets go, so that it loads the old set. The bench now
-       sweeps an accepted ramp start over every cycle from 12 before word 0
-       of a ring commit to 10 after it,
-       with CORR_EN clear and NCO_RUN set. Each trial must run the NCO on
-       the old set up to five cycles before word 0 and on the new set from
-       four cycles before it, as channel 0 shows in the first 24 blocks.
-       Word 0 must follow within four cycles of a ramp start that finds the
-       set committed and more than 30 cycles after one that does not, and
-       word 7 must follow word 0 by seven cycles with the port free.
-     - Bench run ``test=short_chirps`` fails on commit 3905666 with two
+     - Fixed in the RTL. A ring set is committed in the cycle after its word 13
+       write, with an idle chirp writer reading word 0 in that cycle, and a
+       ramp start accepted in the commit cycle holds the commit until the
+       loader lets go, so that it loads the old set. The testbench now sweeps
+       an accepted ramp start over every cycle from 12 before word 0 of a ring
+       commit to 10 after it, with CORR_EN clear and NCO_RUN set. Each trial
+       must run the NCO on the old set up to five cycles before word 0 and on
+       the new set from four cycles before it, as channel 0 shows in the first
+       24 blocks. Word 0 must follow within four cycles of a ramp start that
+       finds the set committed and more than 30 cycles after one that does not,
+       and word 7 must follow word 0 by seven cycles with the port free.
+     - Testbench run ``test=short_chirps`` fails on commit 3905666 with two
        errors, both at the ramp start five cycles before word 0, which runs
        the NCO on the new set while word 0 follows 36 cycles after the
        pulse. The other 22 ramp starts meet the interface. From 12 to six
@@ -535,7 +536,7 @@ row says so. The findings are listed below.
        interface state the outcome (specification 10.5, interface 5). It
        departs from the rule that a ramp start aborts a fit that reads its
        buffer (Bolsena-DCR architecture, section 3).
-     - None. No bench run places a ramp start in the cycle of a close on
+     - None. No testbench run places a ramp start in the cycle of a close on
        its buffer, so the case is open.
    * - 39
      - The interface said that a commit meeting a set that is being sent
@@ -546,5 +547,5 @@ row says so. The findings are listed below.
      - None in the RTL. Commits come at least one ring transaction or one
        fit apart, longer than a set takes, so the case cannot arise from the
        ports. The interface states both (interface 3, 5).
-     - None. The case cannot be reached from the ports, so no bench run
+     - None. The case cannot be reached from the ports, so no testbench run
        covers it.
