@@ -360,7 +360,6 @@ def summary(name, result):
                      f"samples {chirp['stop'] - chirp['start']} entries {len(chirp.get('entries', []))} "
                      f"max |d| {deviation}")
     for kind, when, chirp, detail in loop.log:
-        extra = ""
         if kind == "commit":
             extra = f"passes {detail['passes_run']} deviation {detail['deviation']} residual {detail['residual']}"
         else:
