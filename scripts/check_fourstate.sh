@@ -12,7 +12,7 @@ cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 [ -f "$netlist" ] || { echo "FOURSTATE FAIL: no netlist $netlist"; exit 1; }
 mkdir -p "$out"
 
-# Unit delay keeps the kit models' specify blocks out, so reset release is zero delay
+# Unit delay keeps the PDK models' specify blocks out, so reset release is zero delay
 iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#0 -o "$out/fourstate.vvp" \
   "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" tb/models/*.v \
   "$netlist" tests/fourstate/fourstate_tb.v -s fourstate_tb >"$out/compile.log" 2>&1 \

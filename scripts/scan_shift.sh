@@ -18,7 +18,7 @@ flops=$(grep -c '^ *sky130_fd_sc_hd__se\{0,1\}df[a-z]*_[0-9] ' "$netlist" || tru
 [ "$flops" -gt 0 ] || { echo "SCAN SHIFT FAIL: no scan flops in $netlist"; exit 1; }
 depth=$(( flops * 12 / 70 + 16 ))
 
-# The kit models delay only their flops and latches, by one unit, so the
+# The PDK models delay only their flops and latches, by one unit, so the
 # tree and the lockups pass the clock at once and no bit races its edge
 iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -o "$out/scan_shift.vvp" \
   "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" tb/models/*.v \
