@@ -3,14 +3,6 @@
 # ------------------------------------------------------------------
 #
 # ODB=db [SPEF_SS=file SPEF_FF=file | GLOBAL_ROUTE=1] REPORT=file openroad clock_stages.tcl
-#
-# For each stage of the trees that the clock stage builds (port buffer,
-# mux, trunk, root, levels, gate cells, leaves, taps, delay cells), the
-# delay from the cell's clock input to its output at ss and at ff, mean
-# and largest over the stage's cells, with the fanout and the spread
-# (width plus height of the pins' box) of the nets that they drive, and
-# the wire from the leaves to the register pins. Without SPEF the
-# parasitics are placement estimates.
 
 source [file join [file dirname [info script]] .. flow scripts load.tcl]
 
@@ -30,7 +22,7 @@ read_sdc $project_root/flow/sdc/flow.sdc
 read_layer_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 if {[info exists ::env(GLOBAL_ROUTE)]} {
-    # The global routes are not kept in the database: route again
+    # The database keeps no global routes, so the block is routed again
     foreach {layer adjustment} $groute_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
