@@ -47,9 +47,9 @@ proc name_of {cell} {
 }
 
 # Registers on ports that are timed from the mean arrival stay at
-# nominal: sign-off holds them near the mean (specification, section
-# 12). Scan ports join later, at stitching, which ends chains on
-# nominal flops.
+# nominal, because sign-off holds them near the mean (specification,
+# section 12). Scan ports join later, at stitching, which ends chains
+# on nominal flops.
 set mean_timed [dict create]
 foreach port [get_ports {adc_* fft_*}] {
     if {[get_property $port direction] eq "output"} {
@@ -166,7 +166,7 @@ dict for {name pin} $clock_pin {
         }
     }
 
-    # fan-in from registers; ports are pin timed and left out
+    # fan-in from registers only, since ports are pin timed
     set inputs {}
     foreach input [get_pins -of_objects [instance_of $pin] -filter "direction == input"] {
         if {$input ne $pin} {
