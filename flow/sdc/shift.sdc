@@ -26,9 +26,9 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # The tester holds both resets inactive through shift (integration
-# notes, scan): the reset synchronizers' flops are chain flops that take
-# the raw reset, so a reset during shift would clear the chain. In
-# scan_mode the synchronized resets are held inactive as well.
+# notes, scan), because the reset synchronizers' flops are chain flops
+# that take the raw reset and a reset during shift would clear the
+# chain. In scan_mode the synchronized resets are held inactive as well.
 set_case_analysis 1 [get_ports rst_smp_n]
 set_case_analysis 1 [get_ports rst_ring_n]
 
@@ -75,8 +75,8 @@ set_input_delay  {*}$scan_mean -min 0.0  $shift_inputs
 set_output_delay {*}$scan_mean -max 20.0 $shift_outputs
 set_output_delay {*}$scan_mean -min 0.0  $shift_outputs
 
-# The chirp port stays timed from the clock pin, as in func: its
-# registers hang on the early tap.
+# The chirp port stays timed from the clock pin, as in func, because
+# its registers hang on the early tap.
 set chirp_inputs  [get_ports -filter "direction == input" chirp_*]
 set chirp_outputs [get_ports -filter "direction == output" chirp_*]
 set_input_delay  -clock clk_scan -max 20.0 $chirp_inputs
