@@ -33,8 +33,8 @@ CLOCK_DERATE    = 0.05
 # Insertion at ff over insertion at ss, from the stock trial tree
 FF_RATIO        = 0.38
 
-# Setup slack (ideal clocks) above which a pair needs no help: the
-# spread limit plus the clock derate on two nominal branches
+# Setup slack (ideal clocks) above which a pair needs no help, which is
+# the spread limit plus the clock derate on two nominal branches
 ENOUGH_NS       = 1.0
 
 # Smallest improvement of a group's worst setup slack worth a branch
