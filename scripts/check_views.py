@@ -16,8 +16,8 @@ from pathlib import Path
 # Liberty against flat timing, ns. Setup values agree to the Liberty's
 # rounding. A clock-to-output table takes the block's own net to the pin
 # as a lump on its driver, where flat timing sees the net's resistance
-# as well: 11 ps at chirp_addr[0], with 0.20 pF of wire on the placed
-# block.
+# as well, which gave 11 ps at chirp_addr[0] with 0.20 pF of wire on the
+# placed block.
 TOLERANCE_NS  = 0.025
 
 OBS_LAYERS    = ["met1", "met2", "met3", "met4"]
