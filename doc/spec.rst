@@ -117,9 +117,9 @@ clear, theta and every Dk are held at zero and the LO is zero. After reset
 they are zero. A ramp start with NCO_RUN clear restarts nothing in the NCO.
 
 The widths cover chirps up to 131,072 samples. A forward-difference
-evaluation is exact in integers, so the only error is the rounding of the
-start values, and a rounding of half an LSB in Dk grows to at most 2^-12 of a
-cycle over 2^17 samples. The per-term truncation of the conversion in
+evaluation is exact in integers. The only error is therefore the rounding of
+the start values, and a rounding of half an LSB in Dk grows to at most 2^-12
+of a cycle over 2^17 samples. The per-term truncation of the conversion in
 section 10.3 adds up to 1e-3 cycle at the end of a 2^17-sample chirp (s = 3)
 and much less for shorter chirps.
 
@@ -178,7 +178,7 @@ arithmetic. With u(c) the mixer output::
 o(b) is a 16-bit value. The gain of 4,096 is removed exactly by the shift, so
 o never overflows.
 
-Each decimator keeps its own per-chirp block counter j, restarted by its own
+Each decimator keeps a per-chirp block counter j, restarted by a separate
 copy of the ramp-start pulse, and the FIR and link use the counters of
 channels 0 and 4.
 
@@ -193,9 +193,9 @@ with 15 fraction bits. With o(b) the CIC output::
     acc(b) = sum over i = 0..T-1 of h(i) * o(b - i)          (o before block 0 is zero)
     f(b)   = sat_16( (acc(b) + 2^14) >>> 15 )
 
-The filter is folded, so each pair of equal taps takes one multiplication of
-the sum of two samples. Multipliers are shared among the streams so that all
-ten outputs of a block are ready within the 16-cycle frame, whatever T is. The
+The filter is folded. Each pair of equal taps takes one multiplication of the
+sum of two samples. Multipliers are shared among the streams so that all ten
+outputs of a block are ready within the 16-cycle frame, whatever T is. The
 delay lines are clocked only in the cycle in which a new block enters.
 
 The multipliers' slot counters run from reset on the free-running frame, in
@@ -340,13 +340,12 @@ that was active when the ramp start was accepted.
 9.3 Port arbitration
 --------------------
 
-The single port of u_coef_ram is shared in this order of priority: the
-loader, then the estimator's snapshot reads and write-out, then the chirp
-writer's reads, then the ring. A user that loses waits, so every request is
-served in order within its own source. The estimator is served at the
-earliest in the second cycle of each request, which leaves the first to the
-others, so the ring waits at most for one load and one or two sets of the
-chirp writer.
+The single port of u_coef_ram is shared in this order of priority: the loader,
+then the estimator's snapshot reads and write-out, then the chirp writer's
+reads, then the ring. A user that loses waits, so the requests of each source
+are served in order. The estimator is served at the earliest in the second
+cycle of each request, which leaves the first to the others, so the ring waits
+at most for one load and one or two sets of the chirp writer.
 
 10. Correction loop
 ===================
@@ -447,11 +446,11 @@ bank of profile p::
     R'(j) = T(j) - P'(j)
     word 6 = snapshot word 6 + 1 (modulo 2^32),  word 7 = snapshot word 7
 
-The chirp generator applies 16 bits of each word, so P' is T rounded to what
-it can apply and the NCO carries the rest. Writing the correction on top of
-the snapshot makes c(n+2) = c(n) + correction(n), and the loop settles in one
-step. Adding to the profile's current set, or writing the correction alone,
-makes the loop cycle.
+Because the chirp generator applies 16 bits of each word, P' is T rounded to
+what it can apply, and the NCO carries the rest. Writing the correction on top
+of the snapshot makes c(n+2) = c(n) + correction(n), and the loop settles in
+one step. Adding to the profile's current set, or writing the correction
+alone, makes the loop cycle.
 
 10.5 Aborts
 -----------
@@ -482,7 +481,7 @@ start to its first block at the history (under 128 cycles) can put a close in
 that cycle. A ramp start accepted in the cycle in which a fit would start on
 its buffer takes the buffer back, and that fit is not started.
 
-The recording buffer and the fitted buffer are different macros, so a
+Because the recording buffer and the fitted buffer are different macros, a
 history write and a fit read normally share a cycle without meeting. Should
 they meet in one macro, as in the case above, the write is performed and the
 read returns an undefined word.
@@ -706,19 +705,19 @@ FIR_TAPS is 11. The figures are recorded in the runs table.
 The block is handed to chip integration as GDS, an abstract LEF, Liberty
 timing models at ss and ff, the netlist with and without supply pins, SPEF at
 both corners and the constraints of each mode. Each Liberty model is written
-in a session with only its own corner loaded, from the functional
-constraints without their driving cells, so that the chip's own port drivers
-are not counted twice.
+in a session with only its corner loaded, from the functional constraints
+without their driving cells, so that the chip's port drivers are not counted
+twice.
 
 The views are read back against the final database. The LEF must match the
 final DEF in size and in every pin's name, direction, use, layer and shapes.
 Each Liberty model is compared with flat timing of the final database at its
-own corner, from the same constraints and that corner's SPEF, with port
-delays and derates set aside as the model writer sets them aside. Every
-setup and clock-to-output value must agree within 25 ps. Setup values come
-from the same timing graph and agree to the file's rounding. A
-clock-to-output table lumps the block's own net to the pin onto its driver,
-and the model writer leaves that net out, so the flow adds each output's own
-net capacitance to its table. On the placed block this left differences of
-up to 11 ps (chirp_addr[0], 0.20 pF of wire). The models carry no derates,
-so the chip must add its own margin for OCV at the ports.
+corner, from the same constraints and that corner's SPEF, with port delays and
+derates set aside as the model writer sets them aside. Every setup and
+clock-to-output value must agree within 25 ps. Setup values come from the same
+timing graph and agree to the file's rounding. A clock-to-output table lumps
+the block's net to the pin onto its driver, and the model writer leaves that
+net out. The flow therefore adds the capacitance of each output's net to its
+table. On the placed block this left differences of up to 11 ps
+(chirp_addr[0], 0.20 pF of wire). The models carry no derates, so the chip
+must add a margin for OCV at the ports.
