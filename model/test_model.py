@@ -178,7 +178,7 @@ def fit_curves(shift, rho, taps, count):
     times = dcr_fit.entry_times(count, shift, rho, taps)
     v = np.array([dcr_fit.normalized_time(t, shift) for t in times]) / 65536.0
     basis = np.vander(v, 6, increasing=True)
-    return basis, v, np.array(times, dtype=np.float64)
+    return basis, v
 
 
 def test_fit(fault=False):
@@ -189,7 +189,7 @@ def test_fit(fault=False):
         rho = int(generator.integers(0, 16))
         taps = [11, 15, 23][trial % 3]
         count = 1024
-        basis, v, times = fit_curves(shift, rho, taps, count)
+        basis, v = fit_curves(shift, rho, taps, count)
         curve = 0.3 * v ** 3 - 0.1 * v ** 2 + 0.05 * v + 0.1 + 0.02 * v ** 5
         deviations = np.round(curve * 65536 + generator.normal(0, 20, count))
         outliers = generator.choice(count, 30, replace=False)
