@@ -293,7 +293,7 @@ def test_closed_loop(fault=False):
     worst = []
     for chirp in range(10):
 
-        # ramp start: the fit of chirp n - 2 committed during chirp n - 1
+        # ramp start loads the fit of chirp n - 2, committed during chirp n - 1
         if chirp - 2 in committed:
             profile_set = committed.pop(chirp - 2)
         snapshots[chirp] = list(profile_set)
