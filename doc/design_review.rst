@@ -103,7 +103,8 @@ The first review covered operation, limits, mode changes and budgets.
      - Serious
      - chirp_launch insertion at most 2.1 ns at ss, early tap after the mux,
        clk_smp at the south end of the west edge, registers within 50 um of
-       their pins.
+       their pins. The pin has since moved to the band centre line
+       (finding 19).
      - Slow-corner timing of the chirp port, with chirp_launch at 1.927 ns
        after the tree (run r012) and the chirp outputs at -0.229 ns after
        routing, open (run r011).
@@ -231,7 +232,7 @@ delays. Four faults were found.
      - Covered by
    * - 19
      - With the clock entering on the band centre line alone, the first
-       layout's stage costs (mux 0.49 ns, a 1,383 um trunk at 0.58 ns a
+       layout's stage costs (mux 0.49 ns, a 1,383 um trunk at 0.58 ns per
        700 um stage, five levels of 0.4 ns, a 0.36 to 0.5 ns leaf) give
        3.85 to 4.19 ns at ss. With nominal at 4.16 ns, chirp_launch would
        need 2.16 ns or more, past its 2.1 ns limit.
