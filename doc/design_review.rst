@@ -380,9 +380,10 @@ row says so. The findings are listed below.
        clk_smp is performed and one not taken is dropped, with the clk_ring
        edges that bound the take (specification 11.3, interface 2.4).
      - Bench run ``test=resets``, whose sweeps pulse rst_ring_n in every
-       cycle of a write (odd seeds) or of a COEF word 13 write (even seeds)
-       and check that each is performed at most once, and run r010, section
-       3, for the write that waits for the loader.
+       clk_smp cycle in which the clk_smp side holds a write (odd seeds) or
+       a COEF word 13 write (even seeds), and in every clk_ring cycle of the
+       rest of it, and check that each is performed at most once, and run
+       r010, section 3, for the write that waits for the loader.
    * - 31
      - FIT_DEVIATION, FIT_RESIDUAL and FIT_PASSES_RUN were given as those of
        the last completed fit. A skipped or aborted fit completes and leaves

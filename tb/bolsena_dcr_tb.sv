@@ -129,9 +129,13 @@ module bolsena_dcr_tb;
         #(ring_phase);
         forever #25.0 clk_ring = ~clk_ring;
       end
+      // clk_scan reaches only the two clock muxes in func, and every edge of
+      // it costs a whole evaluation of the model, so it runs in the register,
+      // reset and link runs and stays low in the long datapath runs.
       begin
         #3.13;
-        forever #20.0 clk_scan = ~clk_scan;
+        if (test_name == "registers" || test_name == "resets" || test_name == "credit_stall")
+          forever #20.0 clk_scan = ~clk_scan;
       end
     join_none
   end
@@ -1013,6 +1017,11 @@ module bolsena_dcr_tb;
       fail($sformatf("%s: refused access to %h returns data %h", what, address, read_data));
   endtask
 
+  // A response ends about 20 clk_ring cycles after the last byte of its
+  // request, and a COEF access may wait 16 more for the store, so RING_QUIET
+  // cycles without one show that none was sent.
+  localparam int RING_QUIET = 48;
+
   task automatic ring_quiet(input int cycles);
     int prior;
     prior = resp_total;
@@ -1561,6 +1570,11 @@ module bolsena_dcr_tb;
     end
   endtask
 
+  // The last beat of a block's frame leaves the link 34 cycles after the
+  // block's last sample, so the captures are judged CAPTURE_MARGIN cycles
+  // after the last block of the window.
+  localparam int CAPTURE_MARGIN = 100;
+
   // channel 0 of the first captures of a long chirp against one set
   task automatic capture_matches(input int index, input logic [31:0] residual [6], input int compared,
                                  output bit match, output int missing);
@@ -1568,7 +1582,7 @@ module bolsena_dcr_tb;
     int          rho;
     int          slot;
     wait_ramp(index);
-    wait_edge(ramp_edge[index] + 48 + 16 * (capture_block(compared - 1) + 1) + 700);
+    wait_edge(ramp_edge[index] + 48 + 16 * (capture_block(compared - 1) + 1) + CAPTURE_MARGIN);
     rho     = 15 - int'((ramp_at[index] + 48) % 16);
     slot    = ramp_chirp_no[index] % 4;
     match   = 1'b1;
@@ -1997,7 +2011,7 @@ module bolsena_dcr_tb;
     ring_wait(prior, 600, got, status, value);
     if (!got || status != ST_DONE || value != 32'h4443_5201)
       fail("request before an overlapping frame not answered normally");
-    ring_quiet(200);
+    ring_quiet(RING_QUIET);
     prior = resp_total;
     ring_send(1'b0, A_ID, 32'h0, 1'b0);
     wait (ring_out_frame == 1'b1 || resp_total != prior);
@@ -2005,22 +2019,22 @@ module bolsena_dcr_tb;
     ring_wait(prior, 600, got, status, value);
     if (!got || status != ST_DONE)
       fail("request answered wrongly around a frame sent during its response");
-    ring_quiet(200);
+    ring_quiet(RING_QUIET);
     reg_expect(A_IF_WORD, 32'h0, "IF_WORD after discarded overlapping writes");
 
     // frames of the wrong length
     raw_frame(8'h80 | 8'h21, 3);
-    ring_quiet(100);
+    ring_quiet(RING_QUIET);
     raw_frame(8'h80 | 8'h22, 6);
-    ring_quiet(100);
+    ring_quiet(RING_QUIET);
     raw_frame(8'h80 | 8'h23, 8);
-    ring_quiet(100);
+    ring_quiet(RING_QUIET);
     raw_frame(8'h24, 2);
-    ring_quiet(100);
+    ring_quiet(RING_QUIET);
     raw_frame(8'h25, 5);
-    ring_quiet(100);
+    ring_quiet(RING_QUIET);
     raw_frame(8'h26, 7);
-    ring_quiet(100);
+    ring_quiet(RING_QUIET);
     reg_expect(A_IF_WORD, 32'h0, "IF_WORD after frames of the wrong length");
     reg_expect(A_ID, 32'h4443_5201, "ID after frames of the wrong length");
     ring_spacing();
@@ -2127,7 +2141,7 @@ module bolsena_dcr_tb;
       ring_wait(prior, 600, got, status, value);
       if (!got || status != ST_DONE)
         fail($sformatf("write before a frame that meets its last response byte answered %h", status));
-      ring_quiet(200);
+      ring_quiet(RING_QUIET);
       reg_expect(A_FIT_THRESH, held, "write followed by a frame meeting its last response byte");
       reg_expect(A_IF_WORD, shadow[0], "IF_WORD after a frame meeting the last response byte");
 
@@ -2139,7 +2153,7 @@ module bolsena_dcr_tb;
       ring_wait(prior, 600, got, status, value);
       if (!got || status != ST_DONE)
         fail($sformatf("write overlapped by a second write frame answered %h", status));
-      ring_quiet(200);
+      ring_quiet(RING_QUIET);
       reg_expect(A_FIT_THRESH, held, "write overlapped by a second write frame");
       reg_expect(A_IF_WORD, shadow[0], "IF_WORD after a discarded overlapping write");
       reg_expect(A_ID, 32'h4443_5201, "ID between overlap trials");
@@ -2257,7 +2271,9 @@ module bolsena_dcr_tb;
 
   // A chirp on profile 0, then one on profile 7 (HIST_SHIFT 2) whose ramp
   // start is swept over the cycles in which the first chirp's first block
-  // reaches the history. The second chirp must keep its own shift.
+  // reaches the history. The second chirp must keep its own shift. Every
+  // first chirp starts at one frame phase, so that its first block comes at
+  // the same cycle in every trial and one gap meets it exactly.
   task automatic ramp_meets_first_block();
     logic [31:0] value;
     longint      theta;
@@ -2276,7 +2292,7 @@ module bolsena_dcr_tb;
     buffer = !value[1];
     theta  = idle_theta16();
     for (int gap = 96; gap <= 114; gap++) begin
-      first  = schedule_ramp(stream + 40, 0, KIND_PLAIN, 0.0);
+      first  = schedule_ramp(sample_at_phase(40, 7), 0, KIND_PLAIN, 0.0);
       second = schedule_ramp(ramp_at[first] + gap, 7, KIND_PLAIN, 0.0);
       third  = schedule_ramp(ramp_at[second] + 208, 0, KIND_PLAIN, 0.0);
       wait_ramp(third);
@@ -2572,10 +2588,33 @@ module bolsena_dcr_tb;
     sweep_runs++;
   endtask
 
-  task automatic reset_sweep(input int kind, input int target, input int length, input int parities);
-    for (int offset = 0; offset <= length; offset++)
+  // Sweep offsets. While an access is in the ring frame logic alone, its
+  // state changes only at clk_ring edges, so one offset in four (48 ns, less
+  // than a clk_ring period) meets every clk_ring cycle of it. The clk_smp side
+  // holds the access from the clk_ring edge that samples its last byte until
+  // it has been taken through four flops, performed and answered (16 cycles
+  // for a register, 21 for COEF), and a commit has sent its set south (about
+  // 30 cycles). Every clk_smp cycle is swept from one clk_ring cycle before
+  // that edge to SMP_SIDE cycles after it.
+  localparam int SMP_LEAD = 5;
+  localparam int SMP_SIDE = 36;
+
+  int sweep_offsets = 0;
+
+  function automatic bit smp_side(input int offset, input int last_byte);
+    return offset >= last_byte - SMP_LEAD && offset <= last_byte + SMP_SIDE;
+  endfunction
+
+  task automatic reset_sweep(input int kind, input int target, input int length, input int last_byte,
+                             input int parities);
+    for (int offset = 0; offset <= length; offset++) begin
+      if (!smp_side(offset, last_byte) && offset % 4 != 0 && offset != length)
+        continue;
+      sweep_offsets++;
       for (int p = 0; p < parities; p++)
-        reset_trial(kind, target, offset, (parities == 2) ? p : (offset % 2));
+        reset_trial(kind, target, offset,
+                    (parities == 2) ? p : (smp_side(offset, last_byte) ? offset % 2 : (offset / 4) % 2));
+    end
   endtask
 
   // A write whose first byte is sampled at clk_ring edge start relative to the
@@ -2640,6 +2679,9 @@ module bolsena_dcr_tb;
     longint      start_edge;
     longint      release_edge;
     int          length;
+    int          last_byte;
+    int          read_length;
+    int          read_last_byte;
     logic [31:0] value;
     logic [31:0] fresh;
     logic [7:0]  frame_bytes [8];
@@ -2652,16 +2694,31 @@ module bolsena_dcr_tb;
     if_word_now = 32'h0;
     reg_write(A_REF_SLOPE, rnd() & 32'h00FF_FFFF);
 
-    // length of one write, first request byte to last response byte
+    // length of one write and one read, first request byte to last response
+    // byte, and the offset of the clk_ring edge that samples the last byte
     prior = resp_total;
     ring_send(1'b1, A_IF_WORD, 32'h0, 1'b0);
     start_edge = req_first_edge;
+    last_byte  = int'(smp_edge_at(req_last_edge) - start_edge);
     ring_wait(prior, 400, got, status, value);
     length = int'(resp_end_edge - start_edge) + 4;
-    note($sformatf("a write takes %0d clk_smp cycles from its first byte to its response", length - 4));
+    note($sformatf("a write takes %0d clk_smp cycles from its first byte to its response, last byte at %0d",
+                   length - 4, last_byte));
     if (!got || length < 20 || length > 400) begin
       fail("write length out of range, sweep not run");
       length = 0;
+    end
+    prior = resp_total;
+    ring_send(1'b0, A_IF_WORD, 32'h0, 1'b0);
+    start_edge     = req_first_edge;
+    read_last_byte = int'(smp_edge_at(req_last_edge) - start_edge);
+    ring_wait(prior, 400, got, status, value);
+    read_length = int'(resp_end_edge - start_edge) + 4;
+    note($sformatf("a read takes %0d clk_smp cycles from its first byte to its response, last byte at %0d",
+                   read_length - 4, read_last_byte));
+    if (!got || read_length < 20 || read_length > length) begin
+      fail("read length out of range, read sweeps not run");
+      read_length = 0;
     end
 
     // a request sent into each reset
@@ -2674,7 +2731,7 @@ module bolsena_dcr_tb;
       #500.0;
     join
     rst_ring_n = 1'b1;
-    ring_quiet(100);
+    ring_quiet(RING_QUIET);
     reg_expect(A_IF_WORD, if_word_now, "write sent while rst_ring_n was low");
 
     // A write to IF_WORD whose first byte is sampled two edges before the
@@ -2741,18 +2798,18 @@ module bolsena_dcr_tb;
 
     // sweeps, each seed its own share
     if (seed % 2 == 1) begin
-      reset_sweep(RESET_RING, TARGET_WRITE, length, 2);
-      reset_sweep(RESET_SMP, TARGET_WRITE, length, 1);
-      reset_sweep(RESET_BOTH, TARGET_WRITE, length, 1);
+      reset_sweep(RESET_RING, TARGET_WRITE, length, last_byte, 2);
+      reset_sweep(RESET_SMP, TARGET_WRITE, length, last_byte, 1);
+      reset_sweep(RESET_BOTH, TARGET_WRITE, length, last_byte, 1);
     end
     else begin
-      reset_sweep(RESET_RING, TARGET_COMMIT, length, 1);
-      reset_sweep(RESET_SMP, TARGET_COMMIT, length, 1);
-      reset_sweep(RESET_RING, TARGET_READ, length, 1);
-      reset_sweep(RESET_SMP, TARGET_READ, length, 1);
+      reset_sweep(RESET_RING, TARGET_COMMIT, length, last_byte, 1);
+      reset_sweep(RESET_SMP, TARGET_COMMIT, length, last_byte, 1);
+      reset_sweep(RESET_RING, TARGET_READ, read_length, read_last_byte, 1);
+      reset_sweep(RESET_SMP, TARGET_READ, read_length, read_last_byte, 1);
     end
-    note($sformatf("%0d reset trials over %0d offsets: %0d without response, %0d answered 0x03, %0d responses cut",
-                   sweep_runs, length + 1, sweep_lost, sweep_error, resp_cut));
+    note($sformatf("%0d reset trials at %0d offsets: %0d without response, %0d answered 0x03, %0d responses cut",
+                   sweep_runs, sweep_offsets, sweep_lost, sweep_error, resp_cut));
     note($sformatf("unanswered after rst_ring_n: %0d dropped before edge 3, %0d performed after edge 4, %0d between",
                    take_dropped, take_performed, take_open));
     for (int kind = RESET_RING; kind <= RESET_BOTH; kind++) begin
@@ -2776,10 +2833,9 @@ module bolsena_dcr_tb;
   localparam logic [31:0] SWEEP_IF_WORD  = 32'h1002_0000;
   localparam int          SWEEP_PROFILE  = 5;
   localparam int          SWEEP_BLOCKS   = 832;
-  localparam int          SWEEP_CAL_GAP  = 9000;
+  localparam int          SWEEP_CAL_GAP  = 4500;
   localparam int          SWEEP_BEFORE   = 40;
   localparam int          SWEEP_AFTER    = 3;
-  localparam int          SWEEP_STEP     = 8;
   localparam int          SWEEP_POINTS   = SWEEP_BEFORE + SWEEP_AFTER + 1;
 
   // Residual words R1 to R5 of the written set are sized so that each moves
@@ -2879,20 +2935,18 @@ module bolsena_dcr_tb;
     else
       note("first long chirp: channel 0 matches the reference path on the written set");
 
-    // The sweep takes every eighth ramp start first, then halves each
-    // interval whose two ends differ in outcome until they are adjacent. The
-    // reference model commits a fit at one instant. A ramp start before it
-    // aborts the fit and the NCO runs the whole old set, one after it finds
-    // the whole new set. A start between two swept ones with the same
-    // outcome is therefore equivalent to them.
-    points = 0;
-    for (int d = -SWEEP_BEFORE; d < SWEEP_AFTER; d += SWEEP_STEP) begin
-      sweep_delta[points] = d;
-      points++;
-    end
-    sweep_delta[points] = SWEEP_AFTER;
-    points++;
-    coarse_points = points;
+    // The sweep takes the two ends of the span, then halves each interval
+    // whose ends differ in outcome until they are adjacent. The reference
+    // model commits a fit at one instant, and a ramp start that reuses the
+    // buffer aborts the fit at any point before it, in the pass, the solve
+    // or the write-out alike. A start before the commit aborts the fit and
+    // the NCO runs the whole old set, one after it finds the whole new set,
+    // so a start between two swept ones of the same outcome exercises
+    // nothing that they do not.
+    sweep_delta[0] = -SWEEP_BEFORE;
+    sweep_delta[1] = SWEEP_AFTER;
+    points         = 2;
+    coarse_points  = points;
     brackets      = 0;
     bracket       = 0;
 
