@@ -480,7 +480,9 @@ row says so. The findings are listed below.
      - Testbench runs ``test=resets,seed=1`` (rst_ring_n 115 trials at even
        parity and 115 at odd, rst_smp_n 58 and 57, both resets 58 and 57)
        and ``test=resets,seed=2`` (rst_ring_n 116 and 114, rst_smp_n 116
-       and 114), both passing on commit d79eebd.
+       and 114), both passing on commit d79eebd. With the thinned sweeps of
+       commit b5114ba the counts are 62 and 62, 32 and 30, 32 and 30 (seed
+       1) and 62 and 58, 62 and 58 (seed 2).
    * - 36
      - Link frames after the last one that a case expects (in the case's
        tail) are ignored by the testbench rather than compared or counted.
