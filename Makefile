@@ -41,7 +41,7 @@ SRAM_LIBS     := $(foreach m,$(SRAM_MACROS),$(VIEWS_DIR)/$(m)_TT_1p8V_25C.lib)
 STAGE          = mkdir -p $(FLOW_DIR)/logs && /usr/bin/time -f "$(1) %e s %M kB" -a -o $(FLOW_DIR)/logs/runtime.txt
 
 .PHONY: all skew-doc grepair eco-route ci ci-bench ci-coverage ci-flow ci-early ci-floorplan views synth floorplan macros pins pdn \
-        gplace plan scan place report clean-flow cts groute route final gds handoff signoff own-checks \
+        gplace plan scan place report clean-flow cts groute route antenna final gds handoff signoff own-checks \
         check-clock-cts check-clock-route check-scan-shift check-fourstate check-floorplan clock-stages
 
 all: place report
@@ -162,6 +162,7 @@ groute:    $(FLOW_DIR)/5_1_groute.odb
 grepair:   $(FLOW_DIR)/5_1_grepair.odb
 route:     $(FLOW_DIR)/5_2_route.odb
 eco:       $(FLOW_DIR)/5_3_eco.odb
+antenna:   $(FLOW_DIR)/5_4_antenna.odb
 
 # The skew plan comes from the planner after global placement
 $(FLOW_DIR)/4_1_cts.odb:       $(FLOW_DIR)/3_3_place.odb $(FLOW_DIR)/skew_plan.json $(SCRIPTS)/cts.tcl
@@ -193,15 +194,30 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(SCRIPTS)/eco_extract.tcl $(
 	    2>&1 | tee $(FLOW_DIR)/logs/5_3_eco.log
 	$(MAKE) --no-print-directory eco-route
 
+# Diodes on the routed database, where the detailed router's wires show
+# the antennas that the global routes hid (run r020: none on the repaired
+# global routes, 169 nets after the detailed route). Only the nets that
+# the diodes join and the nets at worker edges are routed again.
+$(FLOW_DIR)/5_4_antenna.odb: $(FLOW_DIR)/5_2_route.odb $(SCRIPTS)/antenna.tcl $(SCRIPTS)/eco_procs.tcl \
+                             $(SCRIPTS)/eco_route.tcl $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
+	rm -f $@ $(FLOW_DIR)/5_4_antenna_patch.odb
+	$(call STAGE,5_4_antenna) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit $(SCRIPTS)/antenna.tcl \
+	    2>&1 | tee $(FLOW_DIR)/logs/5_4_antenna.log
+	test -f $@ || { test -f $(FLOW_DIR)/5_4_antenna_patch.odb && $(MAKE) --no-print-directory eco-route ECO_STAGE=5_4_antenna; }
+
+# ECO_STAGE names the stage whose patch is routed
+ECO_STAGE     ?= 5_3_eco
+export ECO_STAGE
+
 eco-route:
 	attempt=1; \
-	until $(call STAGE,5_3_eco_route) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit $(SCRIPTS)/eco_route.tcl \
-	        2>&1 | tee $(FLOW_DIR)/logs/5_3_eco_route_$$attempt.log; do \
-	    grep -q '^eco: route again' $(FLOW_DIR)/logs/5_3_eco_route_$$attempt.log || exit 1; \
+	until $(call STAGE,$(ECO_STAGE)_route) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit $(SCRIPTS)/eco_route.tcl \
+	        2>&1 | tee $(FLOW_DIR)/logs/$(ECO_STAGE)_route_$$attempt.log; do \
+	    grep -q '^eco: route again' $(FLOW_DIR)/logs/$(ECO_STAGE)_route_$$attempt.log || exit 1; \
 	    test $$attempt -lt $(ECO_ROUTE_ATTEMPTS) || { echo "eco-route: pins without access after $$attempt routes"; exit 1; }; \
 	    attempt=$$((attempt + 1)); \
 	done
-	test -f $(FLOW_DIR)/5_3_eco.odb
+	test -f $(FLOW_DIR)/$(ECO_STAGE).odb
 
 $(FLOW_DIR)/4_%.odb: $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
 	$(RUN_STAGE)

@@ -1,24 +1,27 @@
 # ------------------------------------------------------------------
-# eco_route.tcl : detailed route of the ECO patch
+# eco_route.tcl : detailed route of an ECO patch
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
 
-# The route starts from the patch, or, with ECO_ROUTE_FROM, from the
-# database of an earlier route that stopped on open nets
+# The route starts from the patch of the stage named by ECO_STAGE (the
+# timing ECO 5_3_eco or the antenna ECO 5_4_antenna), or, with
+# ECO_ROUTE_FROM, from the database of an earlier route that stopped on
+# open nets
 set ::clock_tree_built 1
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_3_eco"}]
 set resume [expr {[info exists ::env(ECO_ROUTE_FROM)] && $::env(ECO_ROUTE_FROM) ne ""}]
 if {$resume} {
     load_stage $::env(ECO_ROUTE_FROM)
 } else {
-    load_stage 5_3_eco_patch.odb
+    load_stage ${stage}_patch.odb
 }
 
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-set channel [open $flow_dir/5_3_eco_nets.txt]
+set channel [open $flow_dir/${stage}_nets.txt]
 set rerouted [split [string trim [read $channel]] \n]
 close $channel
 
@@ -32,14 +35,14 @@ close $channel
 # r015 were all of this kind; boundary_pin_nets in eco_procs.tcl). Such
 # nets lose their wires before the route, so the router draws them to the
 # access points of this session's pin access. A pin that the router still
-# names is written to 5_3_eco_pins.txt, the nets of the cells within two
+# names is written to the stage's pins file, the nets of the cells within two
 # rows of it lose their wires too, and the route starts again. A stopped
 # router leaves the database without the wires that it had taken in (run
 # r015: the patch saved after it lost 38 of 166 MB, and a second call
 # routed the block from scratch), so each attempt starts from the patch
 # as eco.tcl saved it. The router's messages are teed into a string,
 # since the error that stops it carries only its number.
-set pins_file $flow_dir/5_3_eco_pins.txt
+set pins_file $flow_dir/${stage}_pins.txt
 set pins {}
 if {[file exists $pins_file]} {
     set channel [open $pins_file]
@@ -93,7 +96,7 @@ foreach name $rerouted {
 }
 puts "eco: $guide_nets nets without guides given box guides"
 
-set drc_report $flow_dir/reports/5_3_eco_drc.rpt
+set drc_report $flow_dir/reports/${stage}_drc.rpt
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
 set log [utl::teeStringEnd]
@@ -126,13 +129,13 @@ proc router_violations {file} {
 # The rerouted nets come back without the route stage's diodes (run
 # r016: 70 nets over), so one repair round follows, as in the route stage
 set antenna_rounds 0
-while {[check_antennas -report_file $flow_dir/reports/5_3_antennas.rpt] && $antenna_rounds < $eco_antenna_rounds} {
+while {[check_antennas -report_file $flow_dir/reports/${stage}_antennas.rpt] && $antenna_rounds < $eco_antenna_rounds} {
     incr antenna_rounds
     repair_antennas $antenna_diode -ratio_margin $antenna_route_margin
     detailed_route -output_drc $drc_report -verbose 1
 }
 set violations   [router_violations $drc_report]
-set antenna_nets [check_antennas -report_file $flow_dir/reports/5_3_antennas.rpt]
+set antenna_nets [check_antennas -report_file $flow_dir/reports/${stage}_antennas.rpt]
 
 # The incremental global route gives no guides to a new net whose pins
 # share one routing cell (run r015, probe), so every rerouted net with
@@ -148,7 +151,7 @@ foreach name $rerouted {
     }
 }
 if {[llength $open_nets]} {
-    save_stage 5_3_eco_open.odb
+    save_stage ${stage}_open.odb
     error "eco: [llength $open_nets] rerouted nets have no wires, first [lrange $open_nets 0 9]"
 }
 
@@ -157,7 +160,7 @@ if {[llength $open_nets]} {
 # ==================================================================
 
 # The database is saved before extraction, which rewrites the wires
-save_stage 5_3_eco.odb
+save_stage ${stage}.odb
 
 puts [format "%-34s %d" "nets routed again" [llength [lsort -unique $rerouted]]]
 puts [format "%-34s %d" "router violations" $violations]
@@ -165,10 +168,10 @@ puts [format "%-34s %d" "nets with antenna violations" $antenna_nets]
 
 foreach {corner rules} [list ss $rcx_rules_max ff $rcx_rules_min] {
     extract_parasitics -ext_model_file $rules
-    write_spef $flow_dir/5_3_eco_after_$corner.spef
+    write_spef $flow_dir/${stage}_after_$corner.spef
 }
 foreach corner {ss ff} {
-    read_spef -corner $corner $flow_dir/5_3_eco_after_$corner.spef
+    read_spef -corner $corner $flow_dir/${stage}_after_$corner.spef
 }
-set report_stage 5_3_eco
+set report_stage $stage
 source [file join [file dirname [info script]] stage_report.tcl]

@@ -1,0 +1,62 @@
+# ------------------------------------------------------------------
+# antenna.tcl : diodes on the routed database
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+
+set ::clock_tree_built 1
+load_stage 5_2_route.odb
+
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+file mkdir $flow_dir/reports
+
+set before [check_antennas -report_file $flow_dir/reports/5_4_antenna_before.rpt]
+if {!$before} {
+    puts "antenna: no violations, the routed database stands"
+    save_stage 5_4_antenna.odb
+    exit
+}
+
+# ==================================================================
+# Diodes
+# ==================================================================
+
+# Every placed cell is locked, so that legalization moves only the new
+# diodes and no routed cell loses the wires at its pins. The repair
+# removes the wires of each net that it gives a diode, and routes it
+# globally again.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+repair_antennas $antenna_diode -ratio_margin $antenna_route_margin -iterations 1
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# ==================================================================
+# Patch
+# ==================================================================
+
+# The nets without wires are routed in eco_route.tcl, which starts from
+# this patch
+set nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+        lappend nets [$net getName]
+    }
+}
+set channel [open $flow_dir/5_4_antenna_nets.txt w]
+puts $channel [join $nets \n]
+close $channel
+file delete $flow_dir/5_4_antenna_pins.txt
+
+puts [format "%-34s %d" "nets with antenna violations" $before]
+puts [format "%-34s %d" "nets to route again" [llength $nets]]
+save_stage 5_4_antenna_patch.odb
