@@ -198,7 +198,7 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(SCRIPTS)/eco_extract.tcl $(
 # the antennas that the global routes hid (run r020: none on the repaired
 # global routes, 169 nets after the detailed route). Only the nets that
 # the diodes join and the nets at worker edges are routed again.
-$(FLOW_DIR)/5_4_antenna.odb: $(FLOW_DIR)/5_2_route.odb $(SCRIPTS)/antenna.tcl $(SCRIPTS)/eco_procs.tcl \
+$(FLOW_DIR)/5_4_antenna.odb: $(FLOW_DIR)/5_2_route.odb $(SCRIPTS)/antenna.tcl $(SCRIPTS)/names.tcl $(SCRIPTS)/eco_procs.tcl \
                              $(SCRIPTS)/eco_route.tcl $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
 	rm -f $@ $(FLOW_DIR)/5_4_antenna_patch.odb
 	$(call STAGE,5_4_antenna) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit $(SCRIPTS)/antenna.tcl \
@@ -234,11 +234,11 @@ $(FLOW_DIR)/5_%.odb: $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
 final:     $(FLOW_DIR)/6_final.odb
 gds:       $(FLOW_DIR)/6_final.gds
 
-# The final stage takes the routed database, or the ECO stage's with
-# FINAL_FROM = 5_3_eco. The ECO stage's one finished route left the block
-# worse than it found it (run r016), and its route of about two hours
-# would not leave a clean-checkout run inside a working day.
-FINAL_FROM    ?= 5_2_route
+# The final stage takes the antenna stage's database, or with FINAL_FROM
+# the routed one (5_2_route) or the timing ECO's (5_3_eco). The timing
+# ECO's one finished route left the block worse than it found it (run
+# r016).
+FINAL_FROM    ?= 5_4_antenna
 export FINAL_FROM
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/$(FINAL_FROM).odb $(SCRIPTS)/final.tcl $(SCRIPTS)/names.tcl $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl

@@ -3,9 +3,14 @@
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] names.tcl]
 
+# Names as the final stage writes them, so that the ECO route's
+# extraction reads back into its report
 set ::clock_tree_built 1
 load_stage 5_2_route.odb
+separate_net_names
+plain_instance_names
 
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
