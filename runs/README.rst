@@ -282,3 +282,16 @@ reach.
      - 0
      - -
      - 1,074,262
+   * - r022 antenna stage
+     - bfe054e, stage scripts 72fb806
+     - Diodes by repair_antennas on r020's routed wires with every placed
+       cell locked (361 diodes, 201 nets), ECO route of 1,316 nets and one
+       antenna round, on 6 threads: 0 router violations, antenna nets 169
+       to 6 (SRAM inputs with a diode already)
+     - -0.058 (flow, func, extracted)
+     - -0.1
+     - +0.065
+     - -
+     - 0
+     - -
+     - 1,075,518
