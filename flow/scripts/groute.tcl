@@ -91,6 +91,7 @@ puts "SRAM input diodes: $diodes"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_connect
+step_done "SRAM input diodes"
 
 # ==================================================================
 # Global route
@@ -99,6 +100,7 @@ global_connect
 pin_access
 global_route -congestion_iterations $groute_iterations \
     -congestion_report_file $flow_dir/reports/5_1_congestion_first.rpt -verbose
+step_done "first global route"
 
 # ==================================================================
 # Repair on global-route parasitics
@@ -111,6 +113,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+step_done "electrical repair"
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
@@ -121,6 +124,7 @@ mend_hold $hold_delay_cell $hold_margin $hold_setup_cost $hold_mend_rounds globa
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+step_done "timing repair"
 
 # ==================================================================
 # Antennas
@@ -131,6 +135,7 @@ global_route -end_incremental
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 check_placement -verbose
 global_connect
+step_done "antenna repair"
 
 # ==================================================================
 # Final global route
@@ -161,6 +166,7 @@ puts "Clock nets on the wide rule: $wide_nets"
 global_route -congestion_iterations $groute_iterations \
     -congestion_report_file $flow_dir/reports/5_1_congestion.rpt -verbose
 check_antennas -report_file $flow_dir/reports/5_1_antennas.rpt
+step_done "final global route"
 
 # ==================================================================
 # Report

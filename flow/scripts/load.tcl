@@ -63,6 +63,11 @@ proc load_stage {odb} {
     read_constraints
 }
 
+# Wall-clock time at the end of a step, for the stage's log
+proc step_done {label} {
+    puts [format "%-34s %s" "$label done" [clock format [clock seconds] -format %H:%M:%S]]
+}
+
 proc save_stage {odb} {
     global flow_dir
     write_db $flow_dir/$odb
