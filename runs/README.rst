@@ -282,6 +282,19 @@ reach.
      - 0
      - -
      - 1,074,262
+   * - r021 clean checkout
+     - c6a308c
+     - make signoff from a clean checkout for release 1.0: global route
+       without overflow in 109 minutes, repaired global routes at -0.249
+       ns in func; detailed route stopped with the session at 255
+       violations after 12 iterations; no sign-off
+     - -0.249 (repaired global routes, func)
+     - -1.5
+     - +0.117
+     - none
+     - -
+     - -
+     - 1,088,543
    * - r022 antenna stage
      - bfe054e, stage scripts 72fb806
      - Diodes by repair_antennas on r020's routed wires with every placed
