@@ -57,13 +57,13 @@ Figure                         Clock tree    Global        Repaired
                                              route         global routes
 =============================  ============  ============  ============
 Setup WNS in func at ss, ns    -0.221        -3.231        -0.249
-Setup TNS in func at ss, ns    -0.8          -             -1.5
+Setup TNS in func at ss, ns    -0.8          -224.3        -1.5
 Hold WNS in func at ff, ns     +0.098        +0.104        +0.117
 Nominal insertion at ss, ns    3.764         3.916         3.773
 Spread at ss, ns               0.887         0.569         0.562
-history_read off plan, ss, ns  -0.081        -             -0.223
-ramp_capture off plan, ss, ns  +0.169        -             +0.312
-Port registers from mean, ss   0.300         -             0.207
+history_read off plan, ss, ns  -0.081        -0.217        -0.223
+ramp_capture off plan, ss, ns  +0.169        +0.168        +0.312
+Port registers from mean, ss   0.300         0.188         0.207
 Hold buffers, share of area    0.19%         0.87%         0.84%
 =============================  ============  ============  ============
 
