@@ -533,8 +533,9 @@ row says so. The findings are listed below.
        and the close in that cycle still sees the buffer unclaimed. The
        buffer closes as waiting, its fit starts in the next cycle, and the
        new chirp records into the buffer while the fit reads it, with the
-       new chirp's snapshot and no abort. Only a chirp of under 128 cycles
-       before the ramp start can put the close in that cycle.
+       new chirp's snapshot and no abort. Only a chirp shorter than the 98
+       to 113 cycles that its first block takes to reach the history can
+       put the close in that cycle.
      - Minor
      - None in the frozen RTL (dcr_history). The specification and the
        interface state the outcome (specification 10.5, interface 5). It

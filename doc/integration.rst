@@ -338,17 +338,15 @@ The static IR drop limit below is the block's share of the chip's budget,
 because the drops of the block and the chip grid add. It applies at the
 workload's activity, with 8 mW for each SRAM.
 
-==============================  =============  ==================================
-Figure                          Limit          Run r011 (whole sign-off)
-==============================  =============  ==================================
-Static IR drop, VPWR            3%             0.34%
-Static IR drop, VGND            3%             0.34%
-Worst drop                                     6.2 mV
-Block power                                    143.5 mW
-==============================  =============  ==================================
+=============================================  =============  ==========================
+Figure                                         Limit          Run r020 (whole sign-off)
+=============================================  =============  ==========================
+Static IR drop, worst of VPWR and VGND         3%             0.38%
+Block power                                                   156.12 mW
+=============================================  =============  ==========================
 
-The figures of run r011 come from the block before its clock trees were
-rebuilt in run r012.
+The SRAMs' power and drop in these figures are estimates, since their views
+are typical only.
 
 8. Hand-off views
 =================
@@ -362,13 +360,13 @@ View       File                          Contents                             Ch
 =========  ============================  ===================================  ====================================
 GDS        bolsena_dcr.gds               Layout with fill cells, with the     DRC and LVS of the sign-off command,
                                          cells' and SRAMs' GDS merged         which reads the same file
-LEF        bolsena_dcr.lef               Abstract of the final database,      Not checked
-                                         signal pins on met2 and met3,
-                                         supply pins on met5
-Liberty    bolsena_dcr_ss_100C_1v60.lib  Timing model of mode func at each    Not checked
-           bolsena_dcr_ff_n40C_1v95.lib  corner, with propagated clocks and
-                                         that corner's SPEF, without the
-                                         chip's input drivers
+LEF        bolsena_dcr.lef               Abstract of the final database,      ``make check-views``: size and
+                                         signal pins on met2 and met3,        pins against the final DEF
+                                         supply pins on met5                  (passed in run r020)
+Liberty    bolsena_dcr_ss_100C_1v60.lib  Timing model of mode func at each    ``make check-views``: every arc
+           bolsena_dcr_ff_n40C_1v95.lib  corner, with propagated clocks and   within 25 ps of flat timing on the
+                                         that corner's SPEF, without the      final database (run r020: 208 arcs
+                                         chip's input drivers                 a corner within 15.6 ps)
 Netlist    bolsena_dcr.v                 Final netlist with scan and clock    Scan shift through every chain and
                                          trees, without supplies and without  the four-state reset check
                                          fill, decap and tap cells            (``make check-scan-shift``,

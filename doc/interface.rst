@@ -531,9 +531,9 @@ which rst_ring_n is high. ring_out_frame and ring_out_data are low, and a
 response being sent is cut short. Bytes sampled before the third edge are
 ignored. The master must begin no frame while rst_ring_n is low or before
 that edge, because the bytes of a frame that runs across it are decoded from
-the third edge on as a frame of their own. Such a tail is discarded unless
-it is exactly three bytes long with bit 7 of its first byte clear, in which
-case it is performed as a read and answered.
+the third edge on as a frame of their own. Such a tail is performed and
+answered if it has the length of a read or a write that its first byte
+gives, and is discarded otherwise.
 
 A request that is open when rst_ring_n is asserted gets no response. It is
 dropped if clk_smp has not yet taken it and performed once if it has. With
@@ -553,7 +553,11 @@ both rules.
 
 A request in flight when rst_smp_n is asserted is answered 0x03, except when
 its response was already under way, when it is answered 0x00 and was
-performed before the reset. The reset clears whatever such a write did to a
+performed before the reset. With the clk_ring edge that drives the first
+byte of its response counted as edge 0, the request is answered 0x03 if
+rst_smp_n is asserted before edge -4, and normally, having been performed
+before the reset, if it is asserted after edge -3. In between either can
+happen. The reset clears whatever such a write did to a
 register. A TABLE write answered 0x03 leaves the word old or new. A COEF
 word 13 write answered 0x03 may have committed its set and sent part or all
 of it south before the reset, and no set is sent after the release. No
@@ -648,7 +652,9 @@ rules behind them.
    * - Ramp start in the cycle in which a fit would start on its buffer
      - The buffer is taken back without a count, and the fit is not started
    * - Ramp start in the cycle in which the previous chirp on its buffer
-       closes (only after a chirp of under 128 cycles)
+       closes (only after a chirp shorter than the 98 to 113 cycles that
+       its first block takes to reach the history, specification, section
+       8.3)
      - The buffer is not dropped. Its fit starts in the next cycle and reads
        the buffer while the new chirp records into it, without an abort
        (specification, section 10.5).

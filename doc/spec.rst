@@ -87,7 +87,8 @@ after c_0. Block j = 0 is the first block that ends at or after chirp sample 0,
 and it ends at chirp sample rho = 15 - (c_0 mod 16). Block j ends at chirp
 sample 16j + rho. The value rho (0 to 15) is the frame phase of the chirp and
 is stored with its history. Before the first ramp start after reset, j counts
-from block 0 and the chirp number is 0. The index j saturates at 65,535.
+from block 0 and the chirp number is 0, and the header carries rho 0 and
+profile 0. The index j saturates at 65,535.
 
 3. NCO
 ======
@@ -114,7 +115,8 @@ words R0 to R5 (section 9)::
 so that the least significant bit of word Rk weighs 2^-(16+15k) of a cycle,
 in units of cycles per sample^k in forward-difference form. While NCO_RUN is
 clear, theta and every Dk are held at zero and the LO is zero. After reset
-they are zero. A ramp start with NCO_RUN clear restarts nothing in the NCO.
+they are zero. The NCO restarts at chirp sample 0 only if NCO_RUN is set
+then, whatever it was at the ramp start.
 
 The widths cover chirps up to 131,072 samples. A forward-difference
 evaluation is exact in integers. The only error is therefore the rounding of
@@ -235,7 +237,7 @@ Bits         Field
 ===========  ===============================================================
 
 The receiver returns one credit per free beat slot as a one-cycle pulse on
-fft_credit. The link counts credits from zero after reset and saturates at
+fft_credit. Every cycle in which fft_credit is high returns one credit. The link counts credits from zero after reset and saturates at
 63. When a frame is ready, it is sent whole if at least three credits are
 held and dropped whole otherwise. A dropped frame is counted (``LINK_DROPS``)
 and flagged in the next header. Frames are never queued, so bursts start 16
@@ -274,7 +276,9 @@ For each block j of a chirp::
     d(j)  = sat_18( U(j) - R(j) )
 
 REF_SLOPE is a 24-bit signed register in units of 2^-24 cycle per block, and
-d is in units of 2^-16 cycle.
+d is in units of 2^-16 cycle. Because R(j) counts whole blocks, d carries a
+constant of about REF_SLOPE (rho - G) / 4096 (G of section 10.1), which
+changes with the chirp's frame phase.
 
 8.3 History
 -----------
@@ -289,7 +293,9 @@ whole. With each buffer the count N of entries written, the frame phase rho,
 the profile p and the shift s are kept. HIST_COUNT and HIST_SUM (the sum of
 the written words modulo 2^32) are readable for each buffer. They follow the
 writes of the buffer's current chirp and restart when that chirp's first
-block arrives.
+block arrives. Each entry is written, and counted in HIST_COUNT and HIST_SUM,
+50 cycles after the last sample of its block, so a chirp's first block
+reaches the history 98 to 113 cycles after its ramp start.
 
 A buffer closes when its chirp's last block has been written or when it is
 full. The fit of a closed buffer starts as soon as the estimator is free.
@@ -449,7 +455,8 @@ bank of profile p::
 Because the chirp generator applies 16 bits of each word, P' is T rounded to
 what it can apply, and the NCO carries the rest. Writing the correction on top
 of the snapshot makes c(n+2) = c(n) + correction(n), and the loop settles in
-one step. Adding to the profile's current set, or writing the correction
+one step, except that its constant term follows the change of rho from chirp
+n to chirp n + 2. Adding to the profile's current set, or writing the correction
 alone, makes the loop cycle.
 
 10.5 Aborts
@@ -477,7 +484,8 @@ on it in the next cycle when the estimator is free, and the new chirp then
 records into the same buffer while the fit reads it, without an abort
 (dcr_history). The fit therefore works on a mixture of old and new entries and
 on the new chirp's snapshot. Only a chirp shorter than the time from its ramp
-start to its first block at the history (under 128 cycles) can put a close in
+start to its first block at the history (98 to 113 cycles, section 8.3) can
+put a close in
 that cycle. A ramp start accepted in the cycle in which a fit would start on
 its buffer takes the buffer back, and that fit is not started.
 

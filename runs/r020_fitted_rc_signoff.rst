@@ -62,12 +62,14 @@ chirp_launch off plan, ss, ns  -0.095          -0.074
 history_read off plan, ss, ns  -0.218          -0.210
 ramp_capture off plan, ss, ns  +0.205          +0.259
 Port registers from mean, ss   0.204           0.144
-Hold buffers, share of area    0.53%           0.53%
+Hold buffers, share of area    0.53%           0.81%
 Utilization                    50.4%           50.4%
 =============================  ==============  ==============
 
-With the fitted values the estimates lie on the pessimistic side of the
-extraction: setup gained 0.27 ns from global routes to the final database,
+The hold buffers of the final database are the clock report's count (866
+cells), and those on the repaired global routes count top-level cells
+only. With the fitted values the estimates lie on the pessimistic side of
+the extraction: setup gained 0.27 ns from global routes to the final database,
 where run r019 lost 0.69 ns with the platform's values. The clock
 arrivals fell by 0.24 ns, and the spread grew by 0.10 ns.
 
@@ -184,7 +186,7 @@ clock stage's figures equal those of run r019, section 7 (setup -0.221
 ns, nominal 3.764 ns, spread 0.887 ns). The global-route stage, on 8
 threads where run r019 used 4, ended without overflow at -3.231 ns in func
 at ss before the repair stage (-3.075 ns on 4 threads), with hold buffers
-at 0.87% of the cell area (0.53%). The repair stage on global routes was
+at 0.87% of the cell area (0.53% counting top-level cells only). The repair stage on global routes was
 still running when this record was written, so its figures are not given
 here.
 

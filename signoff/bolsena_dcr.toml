@@ -117,7 +117,7 @@ reason = "No commit meets a busy chirp writer. The ring is served only while the
 [[coverage.exclude]]
 module = "dcr_history"
 text   = ["if (pending_count != 2'd2) begin", "if (pending_count == 2'd1) begin"]
-reason = "Accepted ramp starts are at least 64 cycles apart and a chirp's first block reaches the history 97 to 112 cycles after its ramp start, so no ramp start finds two chirps still waiting for their first block."
+reason = "Accepted ramp starts are at least 64 cycles apart and a chirp's first block reaches the history 98 to 113 cycles after the edge that samples its ramp start, so no ramp start finds two chirps still waiting for their first block."
 
 [[coverage.exclude]]
 module = "dcr_history"
