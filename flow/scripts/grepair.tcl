@@ -13,10 +13,11 @@ foreach {layer adjustment} $groute_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Every repair before detailed routing runs here, on the parasitics of
-# the global route with the wide clock rule, whose clock arrivals and
-# detours differ from the placement estimates (run r013: a 469 fF net on
-# a scan flop's output gave 3.6 ns of slew).
+# The global-route stage repairs on routes of the default rule, and the
+# wide clock rule comes in only for its final route. The clock arrivals
+# and the detours of that route differ (run r013: a 469 fF net on a
+# scan flop's output gave 3.6 ns of slew), so the repairs run once more
+# on its parasitics.
 estimate_parasitics -global_routing
 
 # ==================================================================
@@ -32,7 +33,6 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_route -end_incremental
 unlock $locked
-step_done "electrical repair"
 
 # ==================================================================
 # Setup and hold
@@ -94,18 +94,18 @@ set locked [lock_unchanged $before]
 detailed_placement
 global_route -end_incremental
 unlock $locked
-step_done "timing repair"
 
 # ==================================================================
 # Antennas
 # ==================================================================
 
-# Antennas are repaired last, on the final routes, with every placed
-# cell locked, so that only diodes move and no sink of a wide-rule clock
-# net leaves its guides. Run ahead of the repairs, the antenna repair
-# left their incremental route congested (GRT-0116) or their parasitics
-# invalid (EST-0104). The margin makes the repair protect nets that the
-# detailed router lengthens, which check_antennas alone would pass here.
+# The global-route stage repairs antennas before its final route, which
+# left 490 nets over the ratios, and the detailed route then took three
+# repair rounds of 40 to 80 minutes (run r013). The repair runs again on
+# the final routes, with every placed cell locked, so that only diodes
+# move and no sink of a wide-rule clock net leaves its guides. Run ahead
+# of the repairs, it left their incremental route congested (GRT-0116)
+# or their parasitics invalid (EST-0104), so it comes last.
 set locked [lock_unchanged [masters]]
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 unlock $locked
@@ -114,7 +114,6 @@ check_placement -verbose
 global_connect
 
 check_antennas -report_file $flow_dir/reports/5_1_grepair_antennas.rpt
-step_done "antenna repair"
 
 # ==================================================================
 # Report

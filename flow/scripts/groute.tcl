@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# groute.tcl : global route of the clocked block
+# groute.tcl : global route, antennas and repair on its parasitics
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
@@ -97,11 +97,59 @@ step_done "SRAM input diodes"
 # Global route
 # ==================================================================
 
+pin_access
+global_route -congestion_iterations $groute_iterations \
+    -congestion_report_file $flow_dir/reports/5_1_congestion_first.rpt -verbose
+step_done "first global route"
+
+# ==================================================================
+# Repair on global-route parasitics
+# ==================================================================
+
+estimate_parasitics -global_routing
+repair_design -max_utilization $repair_utilization -slew_margin $slew_margin -cap_margin $cap_margin
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+step_done "electrical repair"
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+    -max_utilization $repair_utilization
+mend_hold $hold_delay_cell $hold_margin $hold_setup_cost $hold_mend_rounds global_routing
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+step_done "timing repair"
+
+# ==================================================================
+# Antennas
+# ==================================================================
+
+# The margin makes the repair protect nets that the router lengthens
+# later, which check_antennas alone would pass here.
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+global_connect
+step_done "antenna repair"
+
+# ==================================================================
+# Final global route
+# ==================================================================
+
 # The upper clock nets (roots, levels, trunks) take double width and
-# spacing. On the default rule the root net across the band took
-# 0.33 ns of wire at ss, its guides partly on met1 and met2; with the
-# rule the nominal insertion fell from 3.985 to 3.667 ns and the spread
-# from 0.839 to 0.526 ns on global-route parasitics (run r012, probe).
+# spacing for the final route. On the default rule the root net across
+# the band took 0.33 ns of wire at ss, its guides partly on met1 and met2;
+# with the rule the nominal insertion fell from 3.985 to 3.667 ns and the
+# spread from 0.839 to 0.526 ns on global-route parasitics (run r012,
+# probe). Given before antenna repair, the rule stopped its incremental
+# route with GRT-0183 (heap underflow) on a level-0 net, so the repairs
+# route on the default rule and the rule comes in for the route from
+# scratch.
 create_ndr -name clock_wide -width *2 -spacing *2
 set wide_nets 0
 foreach net [$block getNets] {
@@ -112,14 +160,13 @@ foreach net [$block getNets] {
 }
 puts "Clock nets on the wide rule: $wide_nets"
 
-# One route from scratch, which stops the stage if overflow remains.
-# Slew, capacitance, setup, hold and antennas are repaired on its
-# parasitics in the next stage, with every unchanged cell locked.
-pin_access
+# The incremental routes after repair can leave tiles over capacity.
+# The design is routed again from scratch, and this route stops the
+# stage if overflow remains.
 global_route -congestion_iterations $groute_iterations \
     -congestion_report_file $flow_dir/reports/5_1_congestion.rpt -verbose
 check_antennas -report_file $flow_dir/reports/5_1_antennas.rpt
-step_done "global route"
+step_done "final global route"
 
 # ==================================================================
 # Report
