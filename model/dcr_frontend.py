@@ -73,6 +73,27 @@ def nco_phases(if_word, residual_words, count):
     return phases
 
 
+def nco_run_phases(if_word, run):
+    """Phase words of stream samples before the first ramp start, and where the LO is on.
+
+    run[c] is NCO_RUN as it applies to stream sample c. Without a restart the
+    difference registers stay at zero, so phi is theta alone, and theta is
+    zero at the first sample of each run.
+    """
+    step = if_word & MASK_32
+    theta = 0
+    phases = np.zeros(len(run), dtype=np.int64)
+    enabled = np.zeros(len(run), dtype=bool)
+    for c, flag in enumerate(run):
+        if flag:
+            phases[c] = theta
+            enabled[c] = True
+            theta = (theta + step) & MASK_32
+        else:
+            theta = 0
+    return phases, enabled
+
+
 # ============================================================================
 # Quadrant restore and mixers
 # ============================================================================

@@ -56,6 +56,25 @@ def test_nco(fault=False):
         assert abs(error) < 2.0 ** -20, f"NCO weights at sample {n}: {error}"
 
 
+def test_nco_run(fault=False):
+    """Start from a clear NCO_RUN against n IF_WORD from each rise, and against a zero restart."""
+    generator = random.Random(8)
+    if_word = generator.randrange(0, 1 << 32)
+    run = [False] * 100 + [True] * 700 + [False] * 50 + [True] + [False] * 3 + [True] * 300
+    phases, enabled = dcr_frontend.nco_run_phases(if_word, run)
+    lead = 1 if fault else 0
+    rise = None
+    for c, flag in enumerate(run):
+        if flag and (c == 0 or not run[c - 1]):
+            rise = c
+        expected = ((c - rise + lead) * if_word) % (1 << 32) if flag else 0
+        assert bool(enabled[c]) == flag, f"LO enable at sample {c}"
+        assert phases[c] == expected, f"NCO phase at sample {c} after NCO_RUN rose at {rise}"
+
+    restart = dcr_frontend.nco_phases(if_word, [0] * 6, 700)
+    assert np.array_equal(phases[100:800], restart), "start from clear against a restart with zero words"
+
+
 # ============================================================================
 # Table, quadrant restore and mixer
 # ============================================================================
@@ -318,8 +337,8 @@ def test_closed_loop(fault=False):
 # Runner
 # ============================================================================
 
-CHECKS = [test_nco, test_table_and_mixer, test_cic, test_fir, test_link, test_cordic, test_unwrap,
-          test_fit, test_fit_limits, test_store, test_closed_loop]
+CHECKS = [test_nco, test_nco_run, test_table_and_mixer, test_cic, test_fir, test_link, test_cordic,
+          test_unwrap, test_fit, test_fit_limits, test_store, test_closed_loop]
 
 
 def main():

@@ -168,6 +168,9 @@ module dcr_nco (
   // IF phase
   // ==========================================================================
 
+  // theta is zero for the first sample whose LO is not zero, whether the
+  // NCO starts from a clear NCO_RUN or restarts at chirp sample 0
+  // (specification, section 3), and steps by IF_WORD from then on
   logic [31:0] theta;
   logic        active;
 
@@ -178,7 +181,7 @@ module dcr_nco (
     end else if (!run) begin
       theta  <= '0;
       active <= 1'b0;
-    end else if (restart_theta) begin
+    end else if (restart_theta || !active) begin
       theta  <= '0;
       active <= 1'b1;
     end else begin

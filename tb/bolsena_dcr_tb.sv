@@ -184,6 +184,7 @@ module bolsena_dcr_tb;
   localparam int ADC_CASE  = 1;
   localparam int ADC_LOOP  = 2;
   localparam int ADC_SWEEP = 3;
+  localparam int ADC_LEVEL = 4;
 
   localparam int KIND_PLAIN = 0;
   localparam int KIND_LONG  = 1;
@@ -221,6 +222,7 @@ module bolsena_dcr_tb;
   longint      adc_base   = 0;
   int          adc_count  = 0;
   real         adc_amp    = 1500.0;
+  logic [59:0] adc_level  = '0;
   real         loop_amp   [8];
   logic [31:0] synth_if_word = 32'h0;
   logic [31:0] synth_if_acc  = 32'h0;
@@ -264,6 +266,13 @@ module bolsena_dcr_tb;
   int          link_tail_frames = 0;
   int          link_extra       = 0;
   bit          link_past_end    = 1'b0;
+
+  // frames before the first ramp start, by block
+  localparam int START_BLOCKS = 256;
+
+  bit          start_capture_on = 1'b0;
+  logic [63:0] start_frame [START_BLOCKS][3];
+  bit          start_seen  [START_BLOCKS];
 
   // channel 0 capture, by chirp number modulo 4 and block index
   logic [31:0] cap_word  [4][CAPTURES];
@@ -582,6 +591,13 @@ module bolsena_dcr_tb;
       cap_valid[slot][capture_index(block)] = 1'b1;
     end
 
+    // frames before the first ramp start
+    if (start_capture_on && chirp_no == 16'h0 && block < START_BLOCKS) begin
+      for (int b = 0; b < 3; b++)
+        start_frame[block][b] = beat_hold[b];
+      start_seen[block] = 1'b1;
+    end
+
     // case comparison, up to the last block that ends inside the case
     if (link_cmp_on && !link_cmp_started && chirp_no == 16'd1 && block == 16'd0)
       link_cmp_started = 1'b1;
@@ -762,6 +778,8 @@ module bolsena_dcr_tb;
             word = synth_word(next_sample);
           else
             word = {3'b000, 1'b1, 60'h0};
+        ADC_LEVEL:
+          word = {3'b000, 1'b1, adc_level};
         default:
           word = 64'h0;
       endcase
@@ -1110,15 +1128,20 @@ module bolsena_dcr_tb;
   // Configuration helpers
   // ==========================================================================
 
-  task automatic load_sine_table();
+  // recommended table word: cosine in bits 31:16, sine in bits 15:0
+  function automatic logic [31:0] sine_table_entry(input int i);
     real angle;
     int  cosine;
     int  sine;
+    angle  = 6.283185307179586 * (real'(i) + 0.5) / 2048.0;
+    cosine = $rtoi($floor(32767.0 * $cos(angle) + 0.5));
+    sine   = $rtoi($floor(32767.0 * $sin(angle) + 0.5));
+    return {16'(cosine), 16'(sine)};
+  endfunction
+
+  task automatic load_sine_table();
     for (int i = 0; i < 512; i++) begin
-      angle  = 6.283185307179586 * (real'(i) + 0.5) / 2048.0;
-      cosine = $rtoi($floor(32767.0 * $cos(angle) + 0.5));
-      sine   = $rtoi($floor(32767.0 * $sin(angle) + 0.5));
-      table_word[i] = {16'(cosine), 16'(sine)};
+      table_word[i] = sine_table_entry(i);
       setup_write(A_TABLE + 16'(i), table_word[i]);
     end
     ring_settle();
@@ -1470,104 +1493,114 @@ module bolsena_dcr_tb;
   endtask
 
   // ==========================================================================
-  // Channel 0 reference path (NCO, table, mixer, CIC, FIR)
+  // Reference path (NCO, table, mixer, CIC, FIR)
   // ==========================================================================
+
+  localparam int REF_LANES  = 8;
+  localparam int REF_BLOCKS = LATE_BLOCK + CAPTURE_BLOCKS;
+
+  // lane 2k is I of channel k and lane 2k + 1 its Q
+  logic [27:0]        ref_integ [REF_LANES][3];
+  logic [27:0]        ref_comb  [REF_LANES][3];
+  logic signed [15:0] ref_out   [REF_LANES][REF_BLOCKS];
+
+  function automatic void ref_clear();
+    for (int lane = 0; lane < REF_LANES; lane++)
+      for (int k = 0; k < 3; k++) begin
+        ref_integ[lane][k] = 28'h0;
+        ref_comb[lane][k]  = 28'h0;
+      end
+  endfunction
+
+  // mixer outputs {Q, I} of sample x with the table LO at phase phi
+  function automatic logic [31:0] ref_mix(input logic signed [11:0] x, input logic [31:0] phi);
+    logic [31:0]        entry;
+    logic signed [15:0] cos_table;
+    logic signed [15:0] sin_table;
+    logic signed [15:0] lo_cos;
+    logic signed [15:0] lo_sin;
+    logic signed [15:0] in_phase;
+    logic signed [15:0] quadrature;
+    entry     = table_word[phi[29:21]];
+    cos_table = entry[31:16];
+    sin_table = entry[15:0];
+    case (phi[31:30])
+      2'd0:    begin lo_cos = cos_table;  lo_sin = sin_table;  end
+      2'd1:    begin lo_cos = -sin_table; lo_sin = cos_table;  end
+      2'd2:    begin lo_cos = -cos_table; lo_sin = -sin_table; end
+      default: begin lo_cos = sin_table;  lo_sin = -cos_table; end
+    endcase
+    in_phase   = sat16((longint'(x) * longint'(lo_cos)) >>> 11);
+    quadrature = sat16((-(longint'(x) * longint'(lo_sin))) >>> 11);
+    return {quadrature, in_phase};
+  endfunction
+
+  // integrators of one lane, then its combs if the sample ends block
+  // number block (negative when it ends none)
+  function automatic void ref_cic(input int lane, input logic signed [15:0] value, input int block);
+    logic [27:0] stage [4];
+    ref_integ[lane][0] = ref_integ[lane][0] + 28'(value);
+    ref_integ[lane][1] = ref_integ[lane][1] + ref_integ[lane][0];
+    ref_integ[lane][2] = ref_integ[lane][2] + ref_integ[lane][1];
+    if (block < 0)
+      return;
+    stage[0]             = ref_integ[lane][2];
+    stage[1]             = stage[0] - ref_comb[lane][0];
+    stage[2]             = stage[1] - ref_comb[lane][1];
+    stage[3]             = stage[2] - ref_comb[lane][2];
+    ref_comb[lane][0]    = stage[0];
+    ref_comb[lane][1]    = stage[1];
+    ref_comb[lane][2]    = stage[2];
+    ref_out[lane][block] = stage[3][27:12];
+  endfunction
+
+  // symmetric FIR over the CIC blocks of one lane, zero before block 0
+  function automatic logic signed [15:0] ref_fir(input int lane, input longint block);
+    longint acc;
+    longint tap;
+    acc = 0;
+    for (int i = 0; i < fir_taps; i++) begin
+      tap = longint'(signed'(fir_tap[(i < fir_taps - 1 - i) ? i : fir_taps - 1 - i]));
+      if (block - i >= 0)
+        acc += tap * longint'(ref_out[lane][block - i]);
+    end
+    return sat16((acc + 16384) >>> 15);
+  endfunction
 
   // Channel 0 outputs in both capture windows of a long chirp, from chirp
   // sample 0 on. The input is zero for the blocks before the chirp, so the
   // CIC and FIR start from a zero output history.
   task automatic channel0_model(input logic [31:0] residual [6], input int rho,
                                 output logic [31:0] expected [CAPTURES]);
-    localparam int BLOCKS = LATE_BLOCK + CAPTURE_BLOCKS;
     logic [90:0]        d [6];
     logic [31:0]        theta;
     logic [31:0]        phi;
-    logic [31:0]        entry;
-    logic signed [15:0] cos_table;
-    logic signed [15:0] sin_table;
-    logic signed [15:0] lo_cos;
-    logic signed [15:0] lo_sin;
+    logic [31:0]        mixed;
     logic signed [11:0] x;
-    logic signed [15:0] mix [2];
-    logic [27:0]        integ [2][3];
-    logic [27:0]        comb_prev [2][3];
-    logic [27:0]        stage [4];
-    logic signed [15:0] cic_out [2][BLOCKS];
-    longint             acc;
-    longint             tap;
-    longint             j;
     int                 block;
+    bit                 block_end;
 
     for (int k = 0; k < 6; k++)
       d[k] = nco_start(residual[k], k);
     theta = 32'h0;
-    for (int c = 0; c < 2; c++)
-      for (int k = 0; k < 3; k++) begin
-        integ[c][k]     = 28'h0;
-        comb_prev[c][k] = 28'h0;
-      end
+    ref_clear();
     block = 0;
-    for (int t = 0; block < BLOCKS; t++) begin
+    for (int t = 0; block < REF_BLOCKS; t++) begin
       phi   = theta + d[0][90:59];
       theta = theta + synth_if_word;
       for (int k = 0; k < 5; k++)
         d[k] = d[k] + d[k + 1];
-      x = burst(t) ? signed'(pattern12(t)) : 12'sh0;
-      if (x != 12'sh0) begin
-        entry     = table_word[phi[29:21]];
-        cos_table = entry[31:16];
-        sin_table = entry[15:0];
-        case (phi[31:30])
-          2'd0:    begin lo_cos = cos_table;  lo_sin = sin_table;  end
-          2'd1:    begin lo_cos = -sin_table; lo_sin = cos_table;  end
-          2'd2:    begin lo_cos = -cos_table; lo_sin = -sin_table; end
-          default: begin lo_cos = sin_table;  lo_sin = -cos_table; end
-        endcase
-        mix[0] = sat16((longint'(x) * longint'(lo_cos)) >>> 11);
-        mix[1] = sat16((-(longint'(x) * longint'(lo_sin))) >>> 11);
-      end
-      else begin
-        mix[0] = 16'sh0;
-        mix[1] = 16'sh0;
-      end
-
-      // integrators, then combs at each block end
-      for (int c = 0; c < 2; c++) begin
-        integ[c][0] = integ[c][0] + 28'(mix[c]);
-        integ[c][1] = integ[c][1] + integ[c][0];
-        integ[c][2] = integ[c][2] + integ[c][1];
-      end
-      if (t >= rho && (t - rho) % 16 == 0) begin
-        for (int c = 0; c < 2; c++) begin
-          stage[0]        = integ[c][2];
-          stage[1]        = stage[0] - comb_prev[c][0];
-          stage[2]        = stage[1] - comb_prev[c][1];
-          stage[3]        = stage[2] - comb_prev[c][2];
-          comb_prev[c][0] = stage[0];
-          comb_prev[c][1] = stage[1];
-          comb_prev[c][2] = stage[2];
-          cic_out[c][block] = stage[3][27:12];
-        end
+      x         = burst(t) ? signed'(pattern12(t)) : 12'sh0;
+      mixed     = (x != 12'sh0) ? ref_mix(x, phi) : 32'h0;
+      block_end = t >= rho && (t - rho) % 16 == 0;
+      ref_cic(0, mixed[15:0], block_end ? block : -1);
+      ref_cic(1, mixed[31:16], block_end ? block : -1);
+      if (block_end)
         block++;
-      end
     end
 
-    // symmetric FIR at the captured blocks
-    for (int index = 0; index < CAPTURES; index++) begin
-      j = capture_block(index);
-      for (int c = 0; c < 2; c++) begin
-        acc = 0;
-        for (int i = 0; i < fir_taps; i++) begin
-          tap = longint'(signed'(fir_tap[(i < fir_taps - 1 - i) ? i : fir_taps - 1 - i]));
-          if (j - i >= 0)
-            acc += tap * longint'(cic_out[c][j - i]);
-        end
-        if (c == 0)
-          expected[index][15:0] = sat16((acc + 16384) >>> 15);
-        else
-          expected[index][31:16] = sat16((acc + 16384) >>> 15);
-      end
-    end
+    for (int index = 0; index < CAPTURES; index++)
+      expected[index] = {ref_fir(1, capture_block(index)), ref_fir(0, capture_block(index))};
   endtask
 
   // The last beat of a block's frame leaves the link 34 cycles after the
@@ -1608,14 +1641,204 @@ module bolsena_dcr_tb;
   endtask
 
   // ==========================================================================
+  // Test: NCO start from a clear NCO_RUN
+  // ==========================================================================
+
+  localparam logic [31:0] START_IF_WORD = 32'h2000_0000;
+  localparam int          START_CYCLES  = 1000;
+  localparam int          START_MARGIN  = 8;
+
+  logic signed [11:0] start_level [5];
+
+  // Blocks from first_block on whose data agree with an NCO that starts at
+  // stream sample start, and at the first block that differs, the summed
+  // difference of its eight outputs. The blocks before the one holding
+  // start carry zero data and leave the CIC and FIR at rest.
+  function automatic int start_agreement(input longint start, input int first_block, input int last_block,
+                                         output longint distance, output string detail);
+    logic [31:0]        mixed;
+    logic [63:0]        expected [3];
+    longint             got_lane;
+    longint             expected_lane;
+    longint             sample;
+    int                 base;
+    int                 block_end;
+    distance = 0;
+    detail   = "";
+    base     = int'(start / 16);
+    ref_clear();
+    for (int b = first_block; b <= last_block; b++) begin
+      if (b >= base)
+        for (int n = 0; n < 16; n++) begin
+          sample    = 16 * longint'(b) + longint'(n);
+          block_end = (n == 15) ? b - base : -1;
+          for (int channel = 0; channel < 4; channel++) begin
+            mixed = 32'h0;
+            if (sample >= start)
+              mixed = ref_mix(start_level[channel], 32'(sample - start) * START_IF_WORD);
+            ref_cic(2 * channel, mixed[15:0], block_end);
+            ref_cic(2 * channel + 1, mixed[31:16], block_end);
+          end
+        end
+      for (int beat = 1; beat < 3; beat++) begin
+        expected[beat] = 64'h0;
+        if (b >= base)
+          for (int k = 0; k < 4; k++)
+            expected[beat][16 * k +: 16] = ref_fir(4 * (beat - 1) + k, b - base);
+      end
+      if (start_frame[b][1] != expected[1] || start_frame[b][2] != expected[2]) begin
+        for (int beat = 1; beat < 3; beat++)
+          for (int k = 0; k < 4; k++) begin
+            got_lane      = longint'(signed'(start_frame[b][beat][16 * k +: 16]));
+            expected_lane = longint'(signed'(expected[beat][16 * k +: 16]));
+            distance     += (got_lane > expected_lane) ? got_lane - expected_lane : expected_lane - got_lane;
+          end
+        detail = $sformatf("block %0d: got %h %h expected %h %h", b, start_frame[b][1], start_frame[b][2],
+                           expected[1], expected[2]);
+        return b - first_block;
+      end
+    end
+    return last_block - first_block + 1;
+  endfunction
+
+  // Constant inputs on every channel, IF_WORD an eighth of a cycle, and
+  // NCO_RUN set with no ramp start. The first sample with a nonzero LO must
+  // have phi = 0, then IF_WORD, 2 IF_WORD and on.
+  task automatic nco_start_from_clear();
+    logic [31:0] unused;
+    logic [7:0]  status;
+    logic [63:0] header;
+    bit          got;
+    int          prior;
+    int          first_block;
+    int          last_block;
+    int          agreement;
+    int          closest_agreement;
+    int          match_count;
+    longint      window_first;
+    longint      window_last;
+    longint      matched;
+    longint      closest;
+    longint      end_edge;
+    longint      distance;
+    longint      closest_distance;
+    string       detail;
+    string       closest_detail;
+
+    reset_both(400.0);
+    credits_start();
+    expect_steady = 1'b1;
+    for (int b = 0; b < START_BLOCKS; b++)
+      start_seen[b] = 1'b0;
+    start_capture_on = 1'b1;
+
+    // constant level on every channel
+    start_level[0] = 12'sd1000;
+    start_level[1] = -12'sd1000;
+    start_level[2] = 12'sd700;
+    start_level[3] = 12'sd1500;
+    start_level[4] = 12'sd1000;
+    adc_level = {start_level[4], start_level[3], start_level[2], start_level[1], start_level[0]};
+    adc_mode  = ADC_LEVEL;
+
+    // table words of the two indices that this IF_WORD reads
+    for (int i = 0; i < 512; i += 256) begin
+      table_word[i] = sine_table_entry(i);
+      reg_write(A_TABLE + 16'(i), table_word[i]);
+    end
+    reg_write(A_IF_WORD, START_IF_WORD);
+    wait_samples(100);
+
+    // The write is performed between its last request byte and the end of
+    // its response. The margin covers the LO and ADC pipelines, which move
+    // the first sample that the write reaches by a few cycles.
+    prior = resp_total;
+    ring_send(1'b1, A_CTRL, 32'h0000_0031, 1'b0);
+    window_first = stream - START_MARGIN;
+    ring_wait(prior, 600, got, status, unused);
+    window_last = stream + START_MARGIN;
+    if (!got || status != ST_DONE)
+      fail($sformatf("CTRL write with NCO_RUN answered %h", got ? status : 8'hFF));
+
+    // FIR_TAPS is read while the frames come in
+    end_edge = edge_count + START_CYCLES;
+    discover_fir();
+    wait_edge(end_edge);
+    start_capture_on = 1'b0;
+    expect_steady    = 1'b0;
+    adc_mode         = ADC_ZERO;
+
+    // every frame since the capture began
+    first_block = -1;
+    last_block  = -1;
+    for (int b = 0; b < START_BLOCKS; b++)
+      if (start_seen[b]) begin
+        if (first_block < 0)
+          first_block = b;
+        last_block = b;
+      end
+    if (first_block < 0) begin
+      fail("NCO start from a clear NCO_RUN: no frame before the first ramp start");
+      return;
+    end
+    for (int b = first_block; b <= last_block; b++)
+      if (!start_seen[b]) begin
+        fail($sformatf("NCO start from a clear NCO_RUN: no frame of block %0d", b));
+        return;
+      end
+    if (16 * longint'(first_block) > window_first || 16 * longint'(last_block) < window_last + START_CYCLES / 2) begin
+      fail($sformatf("NCO start from a clear NCO_RUN: frames of blocks %0d to %0d do not span the start window %0d to %0d",
+                     first_block, last_block, window_first, window_last));
+      return;
+    end
+    // rho and profile are zero before the first ramp start
+    for (int b = first_block; b <= last_block; b++) begin
+      header = {8'hA5, 4'h0, 3'h0, 1'b0, 16'h0, 16'h0, 16'(b)};
+      if (start_frame[b][0] != header)
+        fail($sformatf("NCO start from a clear NCO_RUN: header of block %0d is %h", b, start_frame[b][0]));
+    end
+
+    // one start in the window must give the data of every block
+    matched           = -1;
+    match_count       = 0;
+    closest           = -1;
+    closest_agreement = -1;
+    closest_distance  = 0;
+    closest_detail    = "";
+    for (longint start = window_first; start <= window_last; start++) begin
+      agreement = start_agreement(start, first_block, last_block, distance, detail);
+      if (agreement == last_block - first_block + 1) begin
+        if (matched < 0)
+          matched = start;
+        match_count++;
+      end
+      else if (agreement > closest_agreement || (agreement == closest_agreement && distance < closest_distance))
+        begin
+          closest           = start;
+          closest_agreement = agreement;
+          closest_distance  = distance;
+          closest_detail    = detail;
+        end
+    end
+    if (matched < 0)
+      fail($sformatf("NCO start from a clear NCO_RUN: link data of blocks %0d to %0d match no start at stream samples %0d to %0d; closest start %0d differs at %s",
+                     first_block, last_block, window_first, window_last, closest, closest_detail));
+    else
+      note($sformatf("NCO start from a clear NCO_RUN: blocks %0d to %0d match a start at stream sample %0d, window %0d to %0d, %0d matching start(s)",
+                     first_block, last_block, matched, window_first, window_last, match_count));
+  endtask
+
+  // ==========================================================================
   // Test: store initialization from a written, then reset, store
   // ==========================================================================
 
   // Both banks of every profile and both snapshots are filled with random
   // words before the reset, so that a profile never written after the reset
-  // would load them if its valid flag were not cleared.
+  // would load them if its valid flag were not cleared. The NCO start check
+  // goes first, from a reset of its own.
   task automatic test_profiles();
     int first;
+    nco_start_from_clear();
     reset_both(400.0);
     for (int p = 0; p < 8; p++)
       for (int bank = 0; bank < 2; bank++)
