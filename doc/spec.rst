@@ -237,14 +237,15 @@ Bits         Field
 ===========  ===============================================================
 
 The receiver returns one credit per free beat slot as a one-cycle pulse on
-fft_credit. Every cycle in which fft_credit is high returns one credit. The link counts credits from zero after reset and saturates at
-63. When a frame is ready, it is sent whole if at least three credits are
-held and dropped whole otherwise. A dropped frame is counted (``LINK_DROPS``)
-and flagged in the next header. Frames are never queued, so bursts start 16
-cycles apart, and the receiver finds each frame's first beat as the first
-valid cycle after an idle one. A credit pulse is registered at the port and
-counts toward a frame's decision from the second cycle after it, and no
-credit is lost, also in the cycle of a send.
+fft_credit. Every cycle in which fft_credit is high returns one credit. The
+link counts credits from zero after reset and saturates at 63. When a frame is
+ready, it is sent whole if at least three credits are held and dropped whole
+otherwise. A dropped frame is counted (``LINK_DROPS``) and flagged in the next
+header. Frames are never queued, so bursts start 16 cycles apart, and the
+receiver finds each frame's first beat as the first valid cycle after an idle
+one. A credit pulse is registered at the port and counts toward a frame's
+decision from the second cycle after it, and no credit is lost, also in the
+cycle of a send.
 
 8. Reference phase and history
 ==============================
