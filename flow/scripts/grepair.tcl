@@ -13,6 +13,21 @@ foreach {layer adjustment} $groute_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The incremental router's edge usage wrapped during setup repair with
+# the wide clock rule on (GRT-0228, usage 65535, run r023). The rule is
+# taken off the clock nets while the repairs route and put back on for
+# the detailed router. Their guides stand as the global-route stage laid
+# them with the rule.
+set wide_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend wide_nets $net $rule
+        $net setNonDefaultRule NULL
+    }
+}
+puts "Clock nets off the wide rule for the repairs: [expr {[llength $wide_nets] / 2}]"
+
 # The global-route stage repairs on routes of the default rule, and the
 # wide clock rule comes in only for its final route. The clock arrivals
 # and the detours of that route differ (run r013: a 469 fF net on a
@@ -118,6 +133,10 @@ check_antennas -report_file $flow_dir/reports/5_1_grepair_antennas.rpt
 # ==================================================================
 # Report
 # ==================================================================
+
+foreach {net rule} $wide_nets {
+    $net setNonDefaultRule $rule
+}
 
 estimate_parasitics -global_routing
 set report_stage 5_1_grepair
