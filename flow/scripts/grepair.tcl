@@ -13,21 +13,6 @@ foreach {layer adjustment} $groute_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The incremental router's edge usage wrapped during setup repair with
-# the wide clock rule on (GRT-0228, usage 65535, run r023). The rule is
-# taken off the clock nets while the repairs route and put back on for
-# the detailed router. Their guides stand as the global-route stage laid
-# them with the rule.
-set wide_nets {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        lappend wide_nets $net $rule
-        $net setNonDefaultRule NULL
-    }
-}
-puts "Clock nets off the wide rule for the repairs: [expr {[llength $wide_nets] / 2}]"
-
 # The global-route stage repairs on routes of the default rule, and the
 # wide clock rule comes in only for its final route. The clock arrivals
 # and the detours of that route differ (run r013: a 469 fF net on a
@@ -53,9 +38,12 @@ unlock $locked
 # Setup and hold
 # ==================================================================
 
+# Setup and hold repair run with the incremental router idle, and the
+# router takes their changes in one incremental route afterwards. With
+# the router active, setup repair stopped on a wrapped edge usage
+# (GRT-0228, usage 65535, run r023).
 estimate_parasitics -global_routing
 set before [masters]
-global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
 
 # Registers of failing output paths
@@ -105,10 +93,22 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
     -max_utilization $repair_utilization
 mend_hold $hold_delay_cell $hold_margin $hold_setup_cost $hold_mend_rounds global_routing
 
+global_route -start_incremental
 set locked [lock_unchanged $before]
 detailed_placement
 global_route -end_incremental
 unlock $locked
+
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
+        puts "no guides: [$net getName]"
+        incr unrouted
+    }
+}
+if {$unrouted} {
+    error "grepair: $unrouted nets without guides after the incremental route"
+}
 
 # ==================================================================
 # Antennas
@@ -133,10 +133,6 @@ check_antennas -report_file $flow_dir/reports/5_1_grepair_antennas.rpt
 # ==================================================================
 # Report
 # ==================================================================
-
-foreach {net rule} $wide_nets {
-    $net setNonDefaultRule $rule
-}
 
 estimate_parasitics -global_routing
 set report_stage 5_1_grepair
