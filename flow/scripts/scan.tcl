@@ -51,6 +51,35 @@ proc clock_domain {flop} {
     error "no clock mux found behind [$flop getName]"
 }
 
+# A flop that captures an SRAM's read data, through buffers at most,
+# holds an unknown value from the first clock after reset in a
+# four-state simulation: chain 0 of run r023 ended on
+# u_sincos_table/read_capture[14], and scan_out[0] was unknown from then
+# on. No chain ends on such a flop.
+proc captures_macro {flop} {
+    set net [[$flop findITerm D] getNet]
+    for {set hop 0} {$hop < 8 && $net ne "NULL"} {incr hop} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getInst] getMaster]
+        if {[$master isBlock]} {
+            return 1
+        }
+        if {![regexp {^sky130_fd_sc_hd__(clk)?buf_} [$master getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
 # A chain must not end on a synchronizer's first stage. Such a stage
 # feeds one flop's D input and nothing else, so the last flop of each
 # chain must feed some logic.
@@ -235,10 +264,11 @@ foreach chain $chains {
     # The ends of a chain are port registers, which sign-off holds near
     # the mean arrival, so both are nominal flops. The last one feeds
     # logic, so that it is no synchronizer's first stage, and has a
-    # reset or set, so that scan_out is known after reset.
+    # reset or set and no SRAM data on its D input, so that scan_out is
+    # known after reset.
     for {set end [expr {[llength $chain] - 1}]} {$end >= 0} {incr end -1} {
         set flop [lindex $chain $end]
-        if {[feeds_logic $flop] && [group $flop] eq "nominal"
+        if {[feeds_logic $flop] && [group $flop] eq "nominal" && ![captures_macro $flop]
             && [regexp {^sky130_fd_sc_hd__sdf[rs]} [[$flop getMaster] getName]]} {
             break
         }
