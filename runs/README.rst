@@ -308,3 +308,19 @@ reach.
      - 0
      - -
      - 1,075,518
+   * - r023 NCO layout
+     - d67cd53 with the NCO change, flow at 459fba6
+     - make signoff from synthesis in a clean clone for the NCO change:
+       global route 87 min without overflow, repair stage stopped twice on
+       GRT-0228 and then repaired with the router idle (-0.669 ns on global
+       routes), detailed route 0 violations in 83.5 min, final database
+       from the first route without the antenna stage, recorded sign-off
+       SIGNOFF FAIL (setup -0.545 ns and chirp_wdata[18] -0.062 ns in func
+       at ss, 189 antenna nets)
+     - -0.545 (sign-off, func)
+     - -1.3
+     - +0.047
+     - none
+     - 0
+     - 86,133
+     - 1,075,869
