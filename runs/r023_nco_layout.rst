@@ -146,6 +146,10 @@ It left 189 nets over the antenna ratios. The antenna stage, which took
 run r020's route from 169 nets to 6 (run r022), was not run here: with it,
 the sign-off would not have ended inside the working session. The final
 stage took its database from the first route (FINAL_FROM = 5_2_route).
+The antenna stage was started afterwards beside the sign-off, on 6
+threads: it placed 416 diodes on 219 nets, and its ECO route stood at 35
+violations after several iterations when it was stopped for the end of
+the working session. None of its output is used.
 
 The final stage's report (extracted parasitics) compares with the repaired
 global routes as below.
