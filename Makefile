@@ -109,7 +109,7 @@ scan:      $(FLOW_DIR)/3_2_scan.odb
 place:     $(FLOW_DIR)/3_3_place.odb
 
 $(FLOW_DIR)/3_1_gplace.odb:    $(FLOW_DIR)/2_4_pdn.odb $(SCRIPTS)/gplace.tcl
-$(FLOW_DIR)/3_2_scan.odb:      $(FLOW_DIR)/3_1_gplace.odb $(FLOW_DIR)/skew_plan.json $(SCRIPTS)/scan.tcl
+$(FLOW_DIR)/3_2_scan.odb:      $(FLOW_DIR)/3_1_gplace.odb $(FLOW_DIR)/skew_plan.json $(SCRIPTS)/scan.tcl $(SCRIPTS)/scan_procs.tcl
 $(FLOW_DIR)/3_3_place.odb:     $(FLOW_DIR)/3_2_scan.odb $(SCRIPTS)/place.tcl
 
 # Every stage script shares the settings and the constraints
@@ -188,7 +188,7 @@ ECO_ROUTE_ATTEMPTS ?= 4
 # route that stopped on open nets
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/names.tcl $(SCRIPTS)/eco.tcl \
-                         $(SCRIPTS)/eco_procs.tcl $(SCRIPTS)/eco_route.tcl $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
+                         $(SCRIPTS)/scan_procs.tcl $(SCRIPTS)/eco_procs.tcl $(SCRIPTS)/eco_route.tcl $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
 	$(call STAGE,5_3_eco_extract) $(OPENROAD) $(SCRIPTS)/eco_extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco_extract.log
 	$(call STAGE,5_3_eco) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit $(SCRIPTS)/eco.tcl \
 	    2>&1 | tee $(FLOW_DIR)/logs/5_3_eco.log
@@ -197,8 +197,13 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(SCRIPTS)/eco_extract.tcl $(
 # Diodes on the routed database, where the detailed router's wires show
 # the antennas that the global routes hid (run r020: none on the repaired
 # global routes, 169 nets after the detailed route). Only the nets that
-# the diodes join and the nets at worker edges are routed again.
-$(FLOW_DIR)/5_4_antenna.odb: $(FLOW_DIR)/5_2_route.odb $(SCRIPTS)/antenna.tcl $(SCRIPTS)/names.tcl $(SCRIPTS)/eco_procs.tcl \
+# the diodes join and the nets at worker edges are routed again. The
+# stage takes the timing ECO's database, or with ANTENNA_FROM=5_2_route
+# the first route.
+ANTENNA_FROM  ?= 5_3_eco
+export ANTENNA_FROM
+
+$(FLOW_DIR)/5_4_antenna.odb: $(FLOW_DIR)/$(ANTENNA_FROM).odb $(SCRIPTS)/antenna.tcl $(SCRIPTS)/names.tcl $(SCRIPTS)/eco_procs.tcl \
                              $(SCRIPTS)/eco_route.tcl $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
 	rm -f $@ $(FLOW_DIR)/5_4_antenna_patch.odb
 	$(call STAGE,5_4_antenna) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit $(SCRIPTS)/antenna.tcl \
@@ -235,9 +240,7 @@ final:     $(FLOW_DIR)/6_final.odb
 gds:       $(FLOW_DIR)/6_final.gds
 
 # The final stage takes the antenna stage's database, or with FINAL_FROM
-# the routed one (5_2_route) or the timing ECO's (5_3_eco). The timing
-# ECO's one finished route left the block worse than it found it (run
-# r016).
+# the routed one (5_2_route) or the timing ECO's (5_3_eco)
 FINAL_FROM    ?= 5_4_antenna
 export FINAL_FROM
 

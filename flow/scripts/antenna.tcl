@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] names.tcl]
 # Names as the final stage writes them, so that the ECO route's
 # extraction reads back into its report
 set ::clock_tree_built 1
-load_stage 5_2_route.odb
+load_stage $::env(ANTENNA_FROM).odb
 separate_net_names
 plain_instance_names
 

@@ -10,6 +10,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
+source [file join [file dirname [info script]] scan_procs.tcl]
 package require json
 
 set ::clock_tree_built 1
@@ -183,6 +184,184 @@ foreach group [dict get $plan groups] {
 }
 
 # ==================================================================
+# Early leaves
+# ==================================================================
+
+# A leaf with few registers runs ahead of the rest of the tree (run r023:
+# six leaves of two to nine registers from 3.140 to 3.236 ns at ss, the
+# latest register at 3.856 ns). Each leaf whose earliest register lies
+# further than the spread limit ahead of the latest register gets fine
+# delay stages at its input, as many as bring it within the limit less
+# the margin. A leaf that also clocks scheduled registers stays as it is.
+set leaf_early [dict create]
+set leaf_late  [dict create]
+set latest     0.0
+foreach pin $nominal {
+    set time   [dict get [pin_arrival $pin clk_smp] ss]
+    set latest [expr {max($latest, $time)}]
+    set leaf   [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+    set name   [$leaf getName]
+    if {![dict exists $leaf_early $name] || $time < [dict get $leaf_early $name]} {
+        dict set leaf_early $name $time
+    }
+    if {![dict exists $leaf_late $name] || $time > [dict get $leaf_late $name]} {
+        dict set leaf_late $name $time
+    }
+}
+set scheduled_leaves [dict create]
+foreach pin $scheduled {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        dict set scheduled_leaves [[[$net getFirstOutput] getInst] getName] 1
+    }
+}
+
+set floor      [expr {$latest - $clock_spread_limit + $eco_spread_margin}]
+set fine_delay [expr {[dict exists $stage_delay $fine_cell] ? [dict get $stage_delay $fine_cell] : $arrival_tolerance}]
+puts [format "Early leaves  latest register %.3f ns at ss, floor %.3f ns, stage %.3f ns" $latest $floor $fine_delay]
+dict for {name early} $leaf_early {
+    if {$early >= $floor} {
+        continue
+    }
+    if {[dict exists $scheduled_leaves $name]} {
+        puts [format "  %s at %.3f ns also clocks scheduled registers, left" $name $early]
+        continue
+    }
+    set leaf   [$block findInst $name]
+    if {[$leaf findITerm A] eq "NULL"} {
+        puts [format "  %s at %.3f ns is no buffer, left" $name $early]
+        continue
+    }
+    set stages [expr {int(ceil(($floor - $early) / $fine_delay))}]
+    while {$stages > 0 && [dict get $leaf_late $name] + $stages * $fine_delay > $latest} {
+        incr stages -1
+    }
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set stage_name ${name}_eco$stage
+        insert_buffer -buffer_cell $fine_cell -load_pins [list [sta::find_pin $name/A]] \
+            -buffer_name $stage_name -net_name ${stage_name}_net
+    }
+    puts [format "  %s %.3f to %.3f ns, %d stages, about %+.3f ns" $name $early [dict get $leaf_late $name] \
+              $stages [expr {$stages * $fine_delay}]]
+}
+
+# ==================================================================
+# Scan chain ends
+# ==================================================================
+
+# The scan stage ends each chain on a flop that can end it
+# (scan_procs.tcl). A chain that ends on another flop, as in a layout
+# made before that rule, swaps its end with the nearest flop before it
+# that can end the chain and is outside the skew groups. Both are then
+# nominal flops, so the lockups stay where they are. A candidate that a
+# lockup follows is passed over, since that latch opens on its own
+# flop's clock.
+set scan_flop_pattern {^sky130_fd_sc_hd__se?df}
+set scan_path_pattern {^sky130_fd_sc_hd__((clk)?buf_|clkdlybuf|dlygate|dlymetal)}
+
+# Walks back from a load through buffers and lockups to the flop that
+# drives it. Returns the flop, the load on its output net and whether a
+# lockup lies between, or an empty list at a port or any other cell.
+proc scan_source {load} {
+    global scan_flop_pattern scan_path_pattern
+    set lockup 0
+    for {set hop 0} {$hop < 16} {incr hop} {
+        set net [$load getNet]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+            return {}
+        }
+        set inst   [[$net getFirstOutput] getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp $scan_flop_pattern $master]} {
+            return [list $inst $load $lockup]
+        }
+        if {[string match scan_lockup_* [$inst getName]]} {
+            set lockup 1
+            set load [$inst findITerm D]
+        } elseif {[regexp $scan_path_pattern $master]} {
+            set load [$inst findITerm A]
+        } else {
+            return {}
+        }
+    }
+    return {}
+}
+
+set member_names [dict create]
+foreach group [dict get $plan groups] {
+    foreach member [dict get $group members] {
+        dict set member_names [string map {\\ ""} $member] 1
+    }
+}
+proc plain_name {inst} {
+    return [string map {\\ ""} [$inst getName]]
+}
+
+set moved_ends 0
+for {set index 0} {[set port [$block findBTerm "scan_out\[$index\]"]] ne "NULL"} {incr index} {
+    # End flop, and the load on its output that leads to the port
+    set tail     [[$port getNet] getFirstOutput]
+    set end_flop {}
+    set out_load {}
+    while {$tail ne "NULL"} {
+        set inst [$tail getInst]
+        if {[regexp $scan_flop_pattern [[$inst getMaster] getName]]} {
+            set end_flop $inst
+            break
+        }
+        if {![regexp $scan_path_pattern [[$inst getMaster] getName]]} {
+            break
+        }
+        set out_load [$inst findITerm A]
+        set tail [[$out_load getNet] getFirstOutput]
+    }
+    if {$end_flop eq "" || $out_load eq ""} {
+        error "scan_out\[$index\]: no end flop behind a buffer"
+    }
+    if {[can_end_chain $end_flop] && ![dict exists $member_names [plain_name $end_flop]]} {
+        continue
+    }
+
+    # Nearest flop before the end that can end the chain, with the load
+    # that continues the chain from its output
+    set next_load [$end_flop findITerm SCD]
+    set found     {}
+    for {set step 0} {$step < 400} {incr step} {
+        set source [scan_source $next_load]
+        if {![llength $source]} {
+            break
+        }
+        lassign $source flop flop_load lockup
+        if {$step > 0 && !$lockup && [can_end_chain $flop] && ![dict exists $member_names [plain_name $flop]]} {
+            set found [list $flop $flop_load]
+            break
+        }
+        set next_load [$flop findITerm SCD]
+    }
+    if {![llength $found]} {
+        error "scan_out\[$index\]: chain ends on [$end_flop getName], and no flop before it can end it"
+    }
+    lassign $found flop flop_load
+
+    # Swap the two flops' places in the chain
+    set end_input  [$end_flop findITerm SCD]
+    set flop_input [$flop findITerm SCD]
+    set end_net    [$end_input getNet]
+    set flop_net   [$flop_input getNet]
+    $end_input disconnect
+    $end_input connect $flop_net
+    $flop_input disconnect
+    $flop_input connect $end_net
+    $out_load disconnect
+    $out_load connect [[$flop findITerm Q] getNet]
+    $flop_load disconnect
+    $flop_load connect [[$end_flop findITerm Q] getNet]
+    incr moved_ends
+    puts "Scan chain $index  ended on [$end_flop getName], now on [$flop getName]"
+}
+puts "Scan chains   $moved_ends ends moved"
+
+# ==================================================================
 # Repair
 # ==================================================================
 
@@ -196,9 +375,51 @@ repair_design -max_utilization $repair_utilization -slew_margin $slew_margin -ca
 # pins. Setup is therefore repaired by sizing and pin swaps alone, and
 # hold by delay cells on the endpoints (mend_hold), whose new nets are
 # short. Unchanged nets keep their extracted parasitics.
-repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization \
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+# Output paths
+# An output path that still fails runs through the buffer that the
+# repair stage put beside its port register, and then through the
+# buffers that repair gave the long wire to the port (chirp_wdata[18]:
+# three buffers in series, -0.057 ns after sizing, run r023's route).
+# The register's own drive serves the path in its place, so the buffer
+# goes and its loads join the register's output net.
+set port_buffers_removed 0
+foreach port [get_ports -filter "direction==output"] {
+    set slack [get_property $port slack_max]
+    if {$slack eq "" || $slack >= 0} {
+        continue
+    }
+    set net [sta::sta_to_db_net [get_nets [get_full_name $port]]]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set inst [[$net getFirstOutput] getInst]
+        if {[string match port_register_buf* [$inst getName]]} {
+            set input  [[$inst findITerm A] getNet]
+            set output [[$inst findITerm X] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $input
+                }
+            }
+            puts [format "Output path   %s at %.3f ns, %s removed" [get_full_name $port] $slack [$inst getName]]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr port_buffers_removed
+            break
+        }
+        if {![regexp {^sky130_fd_sc_hd__buf_} [[$inst getMaster] getName]]} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+puts "Output paths  $port_buffers_removed port register buffers removed"
+
 mend_hold $eco_hold_cell $eco_hold_margin $eco_hold_setup_cost $hold_mend_rounds none
+report_checks -path_delay max -corner ss -group_path_count 8 -endpoint_path_count 1 -format end
+report_checks -path_delay min -corner ff -group_path_count 8 -endpoint_path_count 1 -format end
 
 # ==================================================================
 # Placement of the changes

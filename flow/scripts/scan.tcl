@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] scan_procs.tcl]
 
 load_stage 3_1_gplace.odb
 package require json
@@ -49,57 +50,6 @@ proc clock_domain {flop} {
         set net [$input getNet]
     }
     error "no clock mux found behind [$flop getName]"
-}
-
-# A flop that captures an SRAM's read data, through buffers at most,
-# holds an unknown value from the first clock after reset in a
-# four-state simulation: chain 0 of run r023 ended on
-# u_sincos_table/read_capture[14], and scan_out[0] was unknown from then
-# on. No chain ends on such a flop.
-proc captures_macro {flop} {
-    set net [[$flop findITerm D] getNet]
-    for {set hop 0} {$hop < 8 && $net ne "NULL"} {incr hop} {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq "NULL"} {
-            return 0
-        }
-        set master [[$driver getInst] getMaster]
-        if {[$master isBlock]} {
-            return 1
-        }
-        if {![regexp {^sky130_fd_sc_hd__(clk)?buf_} [$master getName]]} {
-            return 0
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return 0
-}
-
-# A chain must not end on a synchronizer's first stage. Such a stage
-# feeds one flop's D input and nothing else, so the last flop of each
-# chain must feed some logic.
-proc feeds_logic {flop} {
-    set net [[$flop findITerm Q] getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
-            lappend loads $iterm
-        }
-    }
-    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
-        return 1
-    }
-    set load [lindex $loads 0]
-    return [expr {![regexp {^sky130_fd_sc_hd__se?df} [[[$load getInst] getMaster] getName]]
-                  || [[$load getMTerm] getName] ne "D"}]
 }
 
 # Split a domain's flops into vertical stripes of equal count. Each
@@ -268,8 +218,7 @@ foreach chain $chains {
     # known after reset.
     for {set end [expr {[llength $chain] - 1}]} {$end >= 0} {incr end -1} {
         set flop [lindex $chain $end]
-        if {[feeds_logic $flop] && [group $flop] eq "nominal" && ![captures_macro $flop]
-            && [regexp {^sky130_fd_sc_hd__sdf[rs]} [[$flop getMaster] getName]]} {
+        if {[group $flop] eq "nominal" && [can_end_chain $flop]} {
             break
         }
     }

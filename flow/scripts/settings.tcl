@@ -198,6 +198,14 @@ set eco_hold_margin      0.05
 # A hold miss there is tens of ps, so the delay cell is the smallest one
 set eco_hold_cell        sky130_fd_sc_hd__dlygate4sd1_1
 set eco_hold_setup_cost  0.8
+# Setup margin of the same repair, for the estimated wires of its changes
+set eco_setup_margin     0.05
+
+# Registers outside the skew groups must lie within the specification's
+# spread at ss. Early leaves are brought that far, less a margin for the
+# wires of their new stages, behind the latest register.
+set clock_spread_limit   0.6
+set eco_spread_margin    0.05
 set fill_cells           {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # Extraction rules of the kit, about 11% either side of nominal
