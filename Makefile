@@ -223,6 +223,8 @@ eco-route:
 	    attempt=$$((attempt + 1)); \
 	done
 	test -f $(FLOW_DIR)/$(ECO_STAGE).odb
+	python3 scripts/check_spef.py $(FLOW_DIR)/$(ECO_STAGE)_after_ss.spef $(FLOW_DIR)/$(ECO_STAGE)_after_ff.spef \
+	    2>&1 | tee $(FLOW_DIR)/logs/$(ECO_STAGE)_spef.log
 
 $(FLOW_DIR)/4_%.odb: $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
 	$(RUN_STAGE)
@@ -244,9 +246,11 @@ gds:       $(FLOW_DIR)/6_final.gds
 FINAL_FROM    ?= 5_4_antenna
 export FINAL_FROM
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/$(FINAL_FROM).odb $(SCRIPTS)/final.tcl $(SCRIPTS)/names.tcl $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/$(FINAL_FROM).odb $(SCRIPTS)/final.tcl $(SCRIPTS)/names.tcl $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl \
+                         scripts/check_spef.py
 	$(call STAGE,6_final) $(OPENROAD) $(SCRIPTS)/final.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final.log
 	for file in 6_final.def 6_final.v 6_final_ss.spef 6_final_ff.spef; do test -s $(FLOW_DIR)/$$file; done
+	python3 scripts/check_spef.py $(FLOW_DIR)/6_final_ss.spef $(FLOW_DIR)/6_final_ff.spef 2>&1 | tee $(FLOW_DIR)/logs/6_final_spef.log
 
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final_ss.spef $(FLOW_DIR)/6_final_ff.spef: $(FLOW_DIR)/6_final.odb
 

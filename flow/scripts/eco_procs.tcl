@@ -17,6 +17,40 @@ proc reroute_net {net} {
     }
 }
 
+# A net that an ECO session routes again takes the default rule. Clock
+# nets of the wide rule that the ECO's detailed route drew again came
+# back from extraction in pieces, their drivers joined to none of their
+# loads (run r024: 22 nets), while every rerouted net of the default
+# rule came back whole.
+proc take_default_rule {net} {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        return 0
+    }
+    $net setNonDefaultRule NULL
+    puts "eco: [$net getName] routed again on the default rule"
+    return 1
+}
+
+# Nets named in a check_antennas report
+proc antenna_report_nets {file} {
+    set channel [open $file]
+    set found [regexp -all -inline -line {^Net: (\S+)} [read $channel]]
+    close $channel
+    set block [ord::get_db_block]
+    set nets {}
+    foreach {line name} $found {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ ""} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "antenna report names $name, which is no net"
+        }
+        lappend nets $net
+    }
+    return $nets
+}
+
 # Signal nets of every cell within reach of an instance
 proc neighbour_nets {inst reach} {
     set box  [$inst getBBox]
