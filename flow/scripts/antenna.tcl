@@ -4,7 +4,6 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] names.tcl]
-source [file join [file dirname [info script]] eco_procs.tcl]
 
 # Names as the final stage writes them, so that the ECO route's
 # extraction reads back into its report
@@ -38,9 +37,6 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
-}
-foreach net [antenna_report_nets $flow_dir/reports/5_4_antenna_before.rpt] {
-    take_default_rule $net
 }
 repair_antennas $antenna_diode -ratio_margin $antenna_route_margin -iterations 1
 foreach inst $locked {

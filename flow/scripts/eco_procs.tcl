@@ -17,38 +17,29 @@ proc reroute_net {net} {
     }
 }
 
-# A net that an ECO session routes again takes the default rule. Clock
-# nets of the wide rule that the ECO's detailed route drew again came
-# back from extraction in pieces, their drivers joined to none of their
-# loads (run r024: 22 nets), while every rerouted net of the default
-# rule came back whole.
-proc take_default_rule {net} {
-    if {[$net getNonDefaultRule] eq "NULL"} {
-        return 0
-    }
-    $net setNonDefaultRule NULL
-    puts "eco: [$net getName] routed again on the default rule"
-    return 1
-}
-
-# Nets named in a check_antennas report
-proc antenna_report_nets {file} {
-    set channel [open $file]
-    set found [regexp -all -inline -line {^Net: (\S+)} [read $channel]]
-    close $channel
-    set block [ord::get_db_block]
-    set nets {}
-    foreach {line name} $found {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ ""} $name]]
+# Nets of the wide rule lose their wires before each detailed route of
+# an ECO session and are drawn afresh from their guides. On run r023's
+# route the router changed the wires of 47 of the 48 wide nets in place,
+# and 22 of those came back from extraction in pieces, their drivers
+# joined to few of their loads (run r024), while the wide nets that it
+# drew from their guides came back whole.
+proc clear_wide_nets {block} {
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} {
+            continue
         }
-        if {$net eq "NULL"} {
-            error "antenna report names $name, which is no net"
+        if {[llength [$net getGuides]] == 0} {
+            error "eco: wide net [$net getName] has no guides"
         }
-        lappend nets $net
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lappend names [$net getName]
     }
-    return $nets
+    puts "eco: [llength $names] nets of the wide rule drawn afresh"
+    return $names
 }
 
 # Signal nets of every cell within reach of an instance

@@ -72,9 +72,9 @@ foreach pin $pins {
 }
 if {[dict size $nets]} {
     global_route -start_incremental
-    # No pin moves here, so the global router keeps every net's guides
+    # No pin moves here, so the global router keeps every net's guides,
+    # and a clock net keeps its wide rule
     dict for {name net} $nets {
-        take_default_rule $net
         reroute_net $net
         lappend rerouted $name
     }
@@ -95,6 +95,8 @@ foreach name $rerouted {
     }
 }
 puts "eco: $guide_nets nets without guides given box guides"
+
+lappend rerouted {*}[clear_wide_nets $block]
 
 set drc_report $flow_dir/reports/${stage}_drc.rpt
 utl::teeStringBegin
@@ -131,10 +133,8 @@ proc router_violations {file} {
 set antenna_rounds 0
 while {[check_antennas -report_file $flow_dir/reports/${stage}_antennas.rpt] && $antenna_rounds < $eco_antenna_rounds} {
     incr antenna_rounds
-    foreach net [antenna_report_nets $flow_dir/reports/${stage}_antennas.rpt] {
-        take_default_rule $net
-    }
     repair_antennas $antenna_diode -ratio_margin $antenna_route_margin
+    clear_wide_nets $block
     detailed_route -output_drc $drc_report -verbose 1
 }
 set violations   [router_violations $drc_report]

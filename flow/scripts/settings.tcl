@@ -190,7 +190,8 @@ set antenna_route_margin 10
 # a few and the patch's guides are taken as they stand. Detailed routing
 # resolves the rest against the real wires.
 set eco_groute_args      {-congestion_iterations 5 -allow_congestion -verbose}
-set eco_antenna_rounds   1
+# One round left 15 nets on run r023's route (run r024), so two follow
+set eco_antenna_rounds   2
 
 # Hold margin of the repair on the routed database, whose extracted
 # parasitics leave less to guess than the estimates of earlier stages
