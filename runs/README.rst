@@ -324,3 +324,19 @@ reach.
      - 0
      - 86,133
      - 1,075,869
+   * - r024 ECO layout
+     - r023's route, ECO stage and routes at a866ced to dd6cbe6
+     - ECO stage on r023's routed database (early clock leaves, scan chain
+       end, port register buffer, sizing), first ECO route with 22 wide-rule
+       clock nets extracted in pieces, second ECO route with the wide nets
+       drawn afresh and two antenna rounds (0 router and 0 antenna
+       violations), recorded sign-off SIGNOFF FAIL (setup -0.616 ns in
+       func at ss, slew and capacitance on nets that the ECO route laid
+       long, two stale pending rows); spread 0.530 ns, four-state pass
+     - -0.616 (sign-off, func)
+     - -3.2
+     - +0.047
+     - none
+     - 0
+     - 86,133
+     - 1,077,353
