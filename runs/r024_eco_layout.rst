@@ -161,9 +161,15 @@ The first of these is the output of an a22oi cell that the ECO sized up
 u_ring/u_regs/access_address[1] to u_ring/u_regs/response_data[8] misses
 by 0.583 ns. The worst path, to u_irls/u_lane/total[77] at -0.612 ns, now
 starts at u_irls/state[15] and runs through the fan-out net listed above.
-The incremental global route of the ECO stage gave these nets their
-guides with five congestion iterations, congestion allowed and no
-knowledge of the routed wires, and the detailed route followed them.
+The ECO stage removed the wires of 572 nets, but its incremental global
+route rerouted 78 of them (GRT-0009, "rerouting 78 nets"), and 7 more got
+box guides in the ECO route. The others kept the guides of the first
+route while their cells were resized or moved by up to 28.9 um, so the
+detailed route worked from guides that no longer fit their pins. A probe
+on the final database removed the wires of the 21 grown nets and opened
+an incremental global route, which again rerouted none of them ("rerouting
+0 nets"); it was stopped before its detailed route. The guides of such
+nets are therefore the first thing to mend.
 
 6. Sign-off
 ===========
@@ -218,7 +224,7 @@ The run meets the spread limit, the four-state check, the output budgets
 and the antenna rule, but setup is worse than in either earlier run, and
 slew and capacitance fail where both passed. Both come from the nets that
 the ECO route laid long, and neither is mended here. The next step is to
-give the ECO stage's incremental global route the routed wires as
-blockages or more congestion iterations, or to route such nets again
-where their extracted capacitance has grown, and to limit how far
-legalization moves resized cells. None of this was tried in this run.
+give every net that the ECO stage changes fresh guides (the reconnection
+in reroute_net does not make the incremental global route take a net
+whose wires were removed) and to limit how far legalization moves resized
+cells. Neither was tried in this run.
