@@ -189,7 +189,9 @@ sign-off gave::
     SIGNOFF FAIL bolsena_dcr (not signed off): 27 passed; failed: antenna, slack, electrical
 
 Antennas and the output budgets now pass, so their pending rows were
-stale and are removed. Slew and capacitance fail at every corner in both
+stale and are removed. A partial sign-off of antenna, electrical and slack
+with the new rows (commit 2f61b5e's signoff/pending) then read antenna
+PASS, electrical OPEN and slack OPEN. Slew and capacitance fail at every corner in both
 modes on the long nets of section 5, where run r023 passed. Every other
 check passed: DRC, LVS, crossings, clocks, hold (worst +0.047 ns), IR drop
 (0.38%, 6.79 mV on VPWR) and power (155.68 mW).
