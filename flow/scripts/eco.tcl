@@ -497,6 +497,21 @@ puts "eco: $rerouted nets to route again"
 
 global_route -end_incremental {*}$eco_groute_args
 
+# A changed net that the session's global route sent far beyond its pins'
+# box is guided over that box instead (settings.tcl, eco_guide_reach)
+set boxed 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} {
+        continue
+    }
+    if {[guides_leave_pin_box $net $eco_guide_reach]} {
+        add_box_guides $net $eco_guide_layers 1
+        incr boxed
+    }
+}
+puts "eco: $boxed changed nets guided over their pins' box"
+
 # Detailed routing runs in sessions of its own (eco_route.tcl), which
 # start from this patch
 set channel [open $flow_dir/5_3_eco_nets.txt w]

@@ -119,29 +119,69 @@ proc boundary_pin_nets {block} {
     return $found
 }
 
-# Guides over the routing cells of a net's pin box, on li1 and every
-# routing layer, each open to the layer above. The incremental global
-# route left some nets that the repairs split with no guides at all
-# (run r016: 30 nets of 13 pins or fewer, up to 0.8 mm long), and the
-# detailed router does not route a net without guides.
-proc add_box_guides {net layers} {
+# Box of a net's pins, instance and port pins, in database units
+proc pin_box {net} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getBBox]
+    }
+    set box [lindex $boxes 0]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] xlo ylo xhi yhi
+    foreach box $boxes {
+        set xlo [expr {min($xlo, [$box xMin])}]
+        set ylo [expr {min($ylo, [$box yMin])}]
+        set xhi [expr {max($xhi, [$box xMax])}]
+        set yhi [expr {max($yhi, [$box yMax])}]
+    }
+    return [list $xlo $ylo $xhi $yhi]
+}
+
+# Routing-cell pitch of the block, in database units
+proc gcell_pitch {} {
+    set xs [[[ord::get_db_block] getGCellGrid] getGridX]
+    return [expr {[lindex $xs 1] - [lindex $xs 0]}]
+}
+
+# True when a net's guides reach further than reach routing cells beyond
+# its pins' box on any side
+proc guides_leave_pin_box {net reach} {
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+        return 0
+    }
+    lassign [pin_box $net] xlo ylo xhi yhi
+    set limit [expr {($reach + 1) * [gcell_pitch]}]
+    foreach guide $guides {
+        set box [$guide getBox]
+        if {[$box xMin] < $xlo - $limit || [$box xMax] > $xhi + $limit
+            || [$box yMin] < $ylo - $limit || [$box yMax] > $yhi + $limit} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Guides over the routing cells of a net's pin box, widened by margin
+# routing cells on each side, on li1 and every routing layer, each open
+# to the layer above; the net's earlier guides go. The incremental
+# global route left some nets that the repairs split with no guides at
+# all (run r016: 30 nets of 13 pins or fewer, up to 0.8 mm long), and
+# the detailed router does not route a net without guides.
+proc add_box_guides {net layers {margin 0}} {
     set grid  [[ord::get_db_block] getGCellGrid]
     set xs    [$grid getGridX]
     set ys    [$grid getGridY]
     set die   [[ord::get_db_block] getDieArea]
-    set first 1
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        if {$first} {
-            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] xlo ylo xhi yhi
-            set first 0
-        } else {
-            set xlo [expr {min($xlo, [$box xMin])}]
-            set ylo [expr {min($ylo, [$box yMin])}]
-            set xhi [expr {max($xhi, [$box xMax])}]
-            set yhi [expr {max($yhi, [$box yMax])}]
-        }
-    }
+    lassign [pin_box $net] xlo ylo xhi yhi
+    set pitch [gcell_pitch]
+    set xlo   [expr {max([$die xMin], $xlo - $margin * $pitch)}]
+    set ylo   [expr {max([$die yMin], $ylo - $margin * $pitch)}]
+    set xhi   [expr {min([$die xMax], $xhi + $margin * $pitch)}]
+    set yhi   [expr {min([$die yMax], $yhi + $margin * $pitch)}]
+    $net clearGuides
     set x0 [lindex $xs 0]
     foreach x $xs { if {$x <= $xlo} { set x0 $x } }
     set x1 [$die xMax]

@@ -90,7 +90,7 @@ foreach name $rerouted {
         continue
     }
     if {[$net getITermCount] > 1 && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
-        add_box_guides $net [list li1 met1 met2 met3 met4]
+        add_box_guides $net $eco_guide_layers
         incr guide_nets
     }
 }

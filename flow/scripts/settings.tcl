@@ -190,6 +190,16 @@ set antenna_route_margin 10
 # a few and the patch's guides are taken as they stand. Detailed routing
 # resolves the rest against the real wires.
 set eco_groute_args      {-congestion_iterations 5 -allow_congestion -verbose}
+# The session's global router counts the loaded guides of every other net
+# as used tracks, so near full routing cells it sent changed nets far
+# round (run r024: u_ring/u_regs/_1173_, two pins 133 um apart in one row,
+# guided over 455 um upward; 29 changed nets left their pins' box by more
+# than two routing cells). A changed net whose guides leave its pins' box
+# by more than eco_guide_reach routing cells is guided over that box, one
+# routing cell wider on each side, on every layer that the router takes,
+# and the detailed router finds its path there against the real wires.
+set eco_guide_reach      2
+set eco_guide_layers     {li1 met1 met2 met3 met4}
 # One round left 15 nets on run r023's route (run r024), so two follow
 set eco_antenna_rounds   2
 
