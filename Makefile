@@ -41,7 +41,7 @@ SRAM_LIBS     := $(foreach m,$(SRAM_MACROS),$(VIEWS_DIR)/$(m)_TT_1p8V_25C.lib)
 STAGE          = mkdir -p $(FLOW_DIR)/logs && /usr/bin/time -f "$(1) %e s %M kB" -a -o $(FLOW_DIR)/logs/runtime.txt
 
 .PHONY: all skew-doc grepair eco-route ci ci-bench ci-coverage ci-flow ci-early ci-floorplan views synth floorplan macros pins pdn \
-        gplace plan scan place report clean-flow cts groute route antenna final gds handoff signoff own-checks \
+        gplace plan scan place report clean-flow cts groute route eco eco2 antenna final gds handoff signoff own-checks \
         check-clock-cts check-clock-route check-scan-shift check-fourstate check-floorplan clock-stages
 
 all: place report
@@ -162,6 +162,7 @@ groute:    $(FLOW_DIR)/5_1_groute.odb
 grepair:   $(FLOW_DIR)/5_1_grepair.odb
 route:     $(FLOW_DIR)/5_2_route.odb
 eco:       $(FLOW_DIR)/5_3_eco.odb
+eco2:      $(FLOW_DIR)/5_5_eco.odb
 antenna:   $(FLOW_DIR)/5_4_antenna.odb
 
 # The skew plan comes from the planner after global placement
@@ -187,12 +188,25 @@ ECO_ROUTE_ATTEMPTS ?= 4
 # ECO_ROUTE_FROM=5_3_eco_open.odb in the environment routes again from a
 # route that stopped on open nets
 
+$(FLOW_DIR)/5_3_eco.odb: ECO_STAGE = 5_3_eco
+$(FLOW_DIR)/5_3_eco.odb: ECO_FROM  = 5_2_route
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/names.tcl $(SCRIPTS)/eco.tcl \
                          $(SCRIPTS)/scan_procs.tcl $(SCRIPTS)/eco_procs.tcl $(SCRIPTS)/eco_route.tcl $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
 	$(call STAGE,5_3_eco_extract) $(OPENROAD) $(SCRIPTS)/eco_extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco_extract.log
 	$(call STAGE,5_3_eco) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit $(SCRIPTS)/eco.tcl \
 	    2>&1 | tee $(FLOW_DIR)/logs/5_3_eco.log
-	$(MAKE) --no-print-directory eco-route
+	$(MAKE) --no-print-directory eco-route ECO_STAGE=5_3_eco
+
+# A second ECO round on the antenna stage's database, for what the first
+# round's route leaves (FINAL_FROM = 5_5_eco takes it)
+$(FLOW_DIR)/5_5_eco.odb: ECO_STAGE = 5_5_eco
+$(FLOW_DIR)/5_5_eco.odb: ECO_FROM  = 5_4_antenna
+$(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/5_4_antenna.odb $(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/names.tcl $(SCRIPTS)/eco.tcl \
+                         $(SCRIPTS)/scan_procs.tcl $(SCRIPTS)/eco_procs.tcl $(SCRIPTS)/eco_route.tcl $(STAGE_SCRIPTS) $(SCRIPTS)/stage_report.tcl
+	$(call STAGE,5_5_eco_extract) $(OPENROAD) $(SCRIPTS)/eco_extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_5_eco_extract.log
+	$(call STAGE,5_5_eco) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit $(SCRIPTS)/eco.tcl \
+	    2>&1 | tee $(FLOW_DIR)/logs/5_5_eco.log
+	$(MAKE) --no-print-directory eco-route ECO_STAGE=5_5_eco
 
 # Diodes on the routed database, where the detailed router's wires show
 # the antennas that the global routes hid (run r020: none on the repaired
@@ -213,6 +227,8 @@ $(FLOW_DIR)/5_4_antenna.odb: $(FLOW_DIR)/$(ANTENNA_FROM).odb $(SCRIPTS)/antenna.
 # ECO_STAGE names the stage whose patch is routed
 ECO_STAGE     ?= 5_3_eco
 export ECO_STAGE
+ECO_FROM      ?= 5_2_route
+export ECO_FROM
 
 eco-route:
 	attempt=1; \

@@ -4,11 +4,21 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] names.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 # Names as the final stage writes them, so that the ECO route's
 # extraction reads back into its report
 set ::clock_tree_built 1
 load_stage $::env(ANTENNA_FROM).odb
+
+# Nets that the route before this stage left in router violations, from
+# its router's report, under the names that it gave them; they are routed
+# again here too
+set drc_from $flow_dir/reports/$::env(ANTENNA_FROM)_drc.rpt
+if {![file exists $drc_from]} {
+    error "antenna: no router report $drc_from"
+}
+set violation_nets [violation_nets [ord::get_db_block] $drc_from]
 separate_net_names
 plain_instance_names
 
@@ -17,7 +27,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 file mkdir $flow_dir/reports
 
 set before [check_antennas -report_file $flow_dir/reports/5_4_antenna_before.rpt]
-if {!$before} {
+if {!$before && ![llength $violation_nets]} {
     puts "antenna: no violations, the routed database stands"
     save_stage 5_4_antenna.odb
     exit
@@ -38,12 +48,24 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-repair_antennas $antenna_diode -ratio_margin $antenna_route_margin -iterations 1
+if {$before} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_route_margin -iterations 1
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 global_connect
+# Nets in router violations lose their wires. Where the ECO stage that
+# made the database gave such a net new guides, it takes back the guides
+# of the route that the stage started from (run r025: a trunk guide of
+# the ECO stage across an SRAM left net4360 shorted to it).
+set cleared [clear_wires $violation_nets]
+set eco_input $flow_dir/$::env(ANTENNA_FROM)_in.odb
+if {[llength $cleared] && [file exists $eco_input]} {
+    set restored [copy_guides $violation_nets $eco_input]
+    puts "antenna: [llength $restored] nets in router violations take the guides of [file tail $eco_input]"
+}
 
 # ==================================================================
 # Patch
@@ -63,5 +85,6 @@ close $channel
 file delete $flow_dir/5_4_antenna_pins.txt
 
 puts [format "%-34s %d" "nets with antenna violations" $before]
+puts [format "%-34s %d" "nets in router violations" [llength $cleared]]
 puts [format "%-34s %d" "nets to route again" [llength $nets]]
 save_stage 5_4_antenna_patch.odb

@@ -13,8 +13,12 @@ source [file join [file dirname [info script]] eco_procs.tcl]
 source [file join [file dirname [info script]] scan_procs.tcl]
 package require json
 
+# ECO_STAGE names the round: 5_3_eco on the first route, 5_5_eco for a
+# second round on the antenna stage's database
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_3_eco"}]
+
 set ::clock_tree_built 1
-load_stage 5_3_eco_in.odb
+load_stage ${stage}_in.odb
 
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -22,9 +26,9 @@ file mkdir $flow_dir/reports
 
 # Parasitics extracted from this database by eco_extract.tcl
 foreach corner {ss ff} {
-    read_spef -corner $corner $flow_dir/5_3_eco_before_$corner.spef
+    read_spef -corner $corner $flow_dir/${stage}_before_$corner.spef
 }
-set report_stage 5_3_eco_before
+set report_stage ${stage}_before
 source [file join [file dirname [info script]] stage_report.tcl]
 
 # ==================================================================
@@ -116,7 +120,13 @@ proc group_stages {name} {
 # routed again. An insertion limit caps the target as in the clock stage;
 # a capped group is held by its latest member, which no stage may take
 # past the limit.
+# Stage numbers go on from those of an earlier round
 set eco_stage 0
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_smp_.*_eco(\d+)$} [$inst getName] match number]} {
+        set eco_stage [expr {max($eco_stage, [scan $number %d] + 1)}]
+    }
+}
 foreach group [dict get $plan groups] {
     set name    [dict get $group name]
     set target  [expr {$nominal_mean(ss) + [dict get $group offset_ss_ns]}]
@@ -236,8 +246,13 @@ dict for {name early} $leaf_early {
     while {$stages > 0 && [dict get $leaf_late $name] + $stages * $fine_delay > $latest} {
         incr stages -1
     }
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        set stage_name ${name}_eco$stage
+    # Numbers go on from the leaf's stages of an earlier round
+    set first 0
+    while {[$block findInst ${name}_eco$first] ne "NULL"} {
+        incr first
+    }
+    for {set index $first} {$index < $first + $stages} {incr index} {
+        set stage_name ${name}_eco$index
         insert_buffer -buffer_cell $fine_cell -load_pins [list [sta::find_pin $name/A]] \
             -buffer_name $stage_name -net_name ${stage_name}_net
     }
@@ -498,25 +513,35 @@ puts "eco: $rerouted nets to route again"
 global_route -end_incremental {*}$eco_groute_args
 
 # A changed net that the session's global route sent far beyond its pins'
-# box is guided over that box instead (settings.tcl, eco_guide_reach)
+# box is guided along a trunk through its pins instead (settings.tcl,
+# eco_guide_reach), unless the trunk crosses a macro
 set boxed 0
+set kept  0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} {
         continue
     }
-    if {[guides_leave_pin_box $net $eco_guide_reach]} {
-        add_box_guides $net $eco_guide_layers 1
-        incr boxed
+    if {![guides_leave_pin_box $net $eco_guide_reach]} {
+        continue
     }
+    # A net whose trunk would cross a macro keeps its global route, which
+    # goes round the macro
+    set rects [trunk_boxes $net 1]
+    if {[boxes_meet_macro $rects]} {
+        incr kept
+        continue
+    }
+    set_box_guides $net $rects $eco_guide_layers
+    incr boxed
 }
-puts "eco: $boxed changed nets guided over their pins' box"
+puts "eco: $boxed changed nets guided along a trunk through their pins, $kept kept their guides round a macro"
 
 # Detailed routing runs in sessions of its own (eco_route.tcl), which
 # start from this patch
-set channel [open $flow_dir/5_3_eco_nets.txt w]
+set channel [open $flow_dir/${stage}_nets.txt w]
 puts $channel [join [dict keys $touched] \n]
 close $channel
-file delete $flow_dir/5_3_eco_pins.txt
-save_stage 5_3_eco_patch.odb
+file delete $flow_dir/${stage}_pins.txt
+save_stage ${stage}_patch.odb
 

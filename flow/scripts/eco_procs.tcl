@@ -164,6 +164,140 @@ proc guides_leave_pin_box {net reach} {
     return 0
 }
 
+# Routing cell of a point along one axis, and the edges of a routing
+# cell, from the grid's lines and the die's far edge
+proc gcell_span {lines coordinate} {
+    set index 0
+    foreach line $lines {
+        if {$line > $coordinate} {
+            break
+        }
+        incr index
+    }
+    set index [expr {max(0, $index - 1)}]
+    return $index
+}
+proc gcell_edge {lines far index side} {
+    set count [llength $lines]
+    set index [expr {min(max($index, 0), $count - 1)}]
+    if {$side eq "low"} {
+        return [lindex $lines $index]
+    }
+    return [expr {$index + 1 < $count ? [lindex $lines [expr {$index + 1}]] : $far}]
+}
+
+# Boxes, in database units, of a single-trunk Steiner tree of a net's
+# pins over the routing cells: a trunk through the median row (or column)
+# of the pins' routing cells across their span, margin routing cells to
+# either side, and a branch one routing cell wide from each pin to the
+# trunk. A guide over the whole pin box left the detailed router's
+# guide-tile iterations with workers over hundreds of um, and its 12th
+# iteration ran 24 minutes to its middle (run r025, first ECO route,
+# stopped).
+proc trunk_boxes {net margin} {
+    set block [ord::get_db_block]
+    set grid  [$block getGCellGrid]
+    set xs    [$grid getGridX]
+    set ys    [$grid getGridY]
+    set die   [$block getDieArea]
+    set cells {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set box [$term getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend cells [list [gcell_span $xs $x] [gcell_span $ys $y]]
+    }
+    set gxs [lsort -integer [lmap cell $cells {lindex $cell 0}]]
+    set gys [lsort -integer [lmap cell $cells {lindex $cell 1}]]
+    set horizontal [expr {[lindex $gxs end] - [lindex $gxs 0] >= [lindex $gys end] - [lindex $gys 0]}]
+    set middle [expr {[llength $cells] / 2}]
+    # Boxes in routing-cell indices: x from, x to, y from, y to
+    if {$horizontal} {
+        set trunk [lindex $gys $middle]
+        set boxes [list [list [lindex $gxs 0] [lindex $gxs end] [expr {$trunk - $margin}] [expr {$trunk + $margin}]]]
+        foreach cell $cells {
+            lassign $cell gx gy
+            lappend boxes [list $gx $gx [expr {min($gy, $trunk)}] [expr {max($gy, $trunk)}]]
+        }
+    } else {
+        set trunk [lindex $gxs $middle]
+        set boxes [list [list [expr {$trunk - $margin}] [expr {$trunk + $margin}] [lindex $gys 0] [lindex $gys end]]]
+        foreach cell $cells {
+            lassign $cell gx gy
+            lappend boxes [list [expr {min($gx, $trunk)}] [expr {max($gx, $trunk)}] $gy $gy]
+        }
+    }
+    set rects {}
+    foreach cells_box [lsort -unique $boxes] {
+        lassign $cells_box gx0 gx1 gy0 gy1
+        lappend rects [list [gcell_edge $xs [$die xMax] $gx0 low] [gcell_edge $ys [$die yMax] $gy0 low] \
+                            [gcell_edge $xs [$die xMax] $gx1 high] [gcell_edge $ys [$die yMax] $gy1 high]]
+    }
+    return $rects
+}
+
+# True when one of the boxes, in database units, overlaps a macro. The
+# SRAMs block met1 to met4, every routing layer: a trunk guide across one
+# left a met2 wire through u_history/u_hist_ram2 that the router could
+# not mend in 30 iterations (run r025, first ECO route).
+proc boxes_meet_macro {rects} {
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getBBox]
+        }
+    }
+    foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        foreach box $macros {
+            if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# The net's guides are replaced by guides over the boxes, on each layer
+# of the list, each open to the layer above
+proc set_box_guides {net rects layers} {
+    $net clearGuides
+    set tech [[ord::get_db] getTech]
+    foreach box $rects {
+        set rect [odb::Rect]
+        $rect init {*}$box
+        foreach name $layers above [concat [lrange $layers 1 end] [lindex $layers end]] {
+            odb::dbGuide_create $net [$tech findLayer $name] [$tech findLayer $above] $rect 0
+        }
+    }
+}
+
+# Guides of nets taken over from another database of the same block (by
+# net name), on the layers of the same names; returns the nets that it
+# found there
+proc copy_guides {nets file} {
+    set other [odb::dbDatabase_create]
+    odb::read_db $other $file
+    set block [[$other getChip] getBlock]
+    set tech  [[ord::get_db] getTech]
+    set copied {}
+    foreach net $nets {
+        set source [$block findNet [$net getName]]
+        if {$source eq "NULL" || ![llength [$source getGuides]]} {
+            continue
+        }
+        $net clearGuides
+        foreach guide [$source getGuides] {
+            set via [$guide getViaLayer]
+            odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] \
+                [expr {$via eq "NULL" ? "NULL" : [$tech findLayer [$via getName]]}] [$guide getBox] [$guide isCongested]
+        }
+        lappend copied $net
+    }
+    odb::dbDatabase_destroy $other
+    return $copied
+}
+
 # Guides over the routing cells of a net's pin box, widened by margin
 # routing cells on each side, on li1 and every routing layer, each open
 # to the layer above; the net's earlier guides go. The incremental
@@ -196,4 +330,45 @@ proc add_box_guides {net layers {margin 0}} {
     foreach name $layers above [concat [lrange $layers 1 end] [lindex $layers end]] {
         odb::dbGuide_create $net [$tech findLayer $name] [$tech findLayer $above] $rect 0
     }
+}
+
+# Signal nets that a detailed router's violation report names. An empty
+# report names none; a report that cannot be read stops the session.
+proc violation_nets {block file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set nets [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^\s*srcs:} $line]} {
+            continue
+        }
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ ""} $name]]
+            }
+            if {$net eq "NULL"} {
+                error "eco: violation report names net $name, which the block lacks"
+            }
+            if {![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
+# Nets lose their wires and are routed again from their guides; returns
+# their names
+proc clear_wires {nets} {
+    set names {}
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lappend names [$net getName]
+    }
+    return $names
 }

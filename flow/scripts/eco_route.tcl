@@ -100,7 +100,7 @@ lappend rerouted {*}[clear_wide_nets $block]
 
 set drc_report $flow_dir/reports/${stage}_drc.rpt
 utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+set failed [catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $eco_route_end_iter} message]
 set log [utl::teeStringEnd]
 
 if {$failed} {
@@ -135,7 +135,23 @@ while {[check_antennas -report_file $flow_dir/reports/${stage}_antennas.rpt] && 
     incr antenna_rounds
     repair_antennas $antenna_diode -ratio_margin $antenna_route_margin
     clear_wide_nets $block
-    detailed_route -output_drc $drc_report -verbose 1
+    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $eco_route_end_iter
+}
+# A violation that the router's own iterations leave (run r025: one met2
+# short with an SRAM from the 36th iteration to the 64th) goes with the
+# wires of the nets that it names, which the router then draws again from
+# their guides
+set cleanup_rounds 0
+while {[router_violations $drc_report] && $cleanup_rounds < $eco_cleanup_rounds} {
+    incr cleanup_rounds
+    set names [clear_wires [violation_nets $block $drc_report]]
+    if {![llength $names]} {
+        break
+    }
+    lappend rerouted {*}$names
+    puts "eco: cleanup round $cleanup_rounds, [llength $names] nets in violations routed again"
+    clear_wide_nets $block
+    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $eco_route_end_iter
 }
 set violations   [router_violations $drc_report]
 set antenna_nets [check_antennas -report_file $flow_dir/reports/${stage}_antennas.rpt]

@@ -195,13 +195,21 @@ set eco_groute_args      {-congestion_iterations 5 -allow_congestion -verbose}
 # round (run r024: u_ring/u_regs/_1173_, two pins 133 um apart in one row,
 # guided over 455 um upward; 29 changed nets left their pins' box by more
 # than two routing cells). A changed net whose guides leave its pins' box
-# by more than eco_guide_reach routing cells is guided over that box, one
-# routing cell wider on each side, on every layer that the router takes,
-# and the detailed router finds its path there against the real wires.
+# by more than eco_guide_reach routing cells is guided along a single-trunk
+# tree through its pins' routing cells, the trunk three routing cells wide,
+# on every layer that the router takes, and the detailed router finds its
+# path there against the real wires.
 set eco_guide_reach      2
 set eco_guide_layers     {li1 met1 met2 met3 met4}
 # One round left 15 nets on run r023's route (run r024), so two follow
 set eco_antenna_rounds   2
+# Iterations of an ECO's detailed route. Run r025's first ECO route left
+# one met2 short from its 36th iteration to its 64th, the last, at up to
+# five minutes an iteration; what the router leaves after 40 goes to the
+# cleanup rounds, which route again the nets of the violations that it
+# leaves.
+set eco_route_end_iter   40
+set eco_cleanup_rounds   2
 
 # Hold margin of the repair on the routed database, whose extracted
 # parasitics leave less to guess than the estimates of earlier stages
