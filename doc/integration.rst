@@ -107,27 +107,27 @@ north edge, east of the north SRAM row.
 The three clocks are listed below with their insertion delay from the clock
 pin to the registers. Each delay is the mean arrival of the registers named,
 taken midway between early and late, at ss (1.60 V, 100 C) and ff (1.95 V,
--40 C). The func figures were measured on the final database of run r024
+-40 C). The func figures were measured on the final database of run r025
 with extracted parasitics. The shift figures were measured after the clock
-tree stage of run r023, whose route run r024 takes, on placement estimates
+tree stage of run r023, whose route run r025 takes, on placement estimates
 with the fitted wire values, since the final stage reports func alone.
 
 =========  =========  ======  ===============================  ======  ======  ======
 Clock      Period ns  Mode    Registers                        ss ns   ff ns   Run
 =========  =========  ======  ===============================  ======  ======  ======
-clk_smp    12.0       func    Nominal (registers at no         3.623   1.280   r024
+clk_smp    12.0       func    Nominal (registers at no         3.618   1.278   r025
                               offset)
-clk_smp    12.0       func    chirp_launch, early tap          1.857   0.680   r024
-clk_ring   50.0       func    All                              2.097   0.796   r024
+clk_smp    12.0       func    chirp_launch, early tap          1.856   0.679   r025
+clk_ring   50.0       func    All                              2.095   0.795   r025
 clk_scan   40.0       shift   clk_smp registers                3.916   1.392   r023
 clk_scan   40.0       shift   clk_ring registers               3.973   1.470   r023
 =========  =========  ======  ===============================  ======  ======  ======
 
-In run r024 the nominal clk_smp registers lie between 3.343 and 3.873 ns at
-ss and between 1.173 and 1.362 ns at ff. The chirp_launch group holds the
+In run r025 the nominal clk_smp registers lie between 3.342 and 3.870 ns at
+ss and between 1.173 and 1.361 ns at ff. The chirp_launch group holds the
 chirp output registers, the clock of u_coef_ram and its read capture
 registers. The other offset groups and their offsets are given in the skew
-plan. Sign-off's clocks check passed in both modes in run r024, with every
+plan. Sign-off's clocks check passed in both modes in run r025, with every
 port register inside its window of the mean arrival.
 
 The clocks are related as below.
@@ -253,7 +253,8 @@ The expected start-up is as follows.
 The block has full scan in eight chains, all shifted by clk_scan in mode
 shift (scan_mode and scan_en high). Chains 0 to 6 hold the clk_smp flops and
 chain 7 the clk_ring flops. The chains were stitched by the scan stage of run
-r023, and the ECO stage of run r024 moved the end of chain 0, as below.
+r023, and the ECO stage (runs r024 and r025) moved the end of chain 0, as
+below.
 
 =====  ==============  =====  =======  ===========  ============
 Chain  Domain          Flops  Lockup   Scan input   Scan output
@@ -275,7 +276,7 @@ one, and it is clocked from the launching flop's leaf. Each chain starts and
 ends on a flop at the nominal insertion delay that feeds logic, so that no
 chain starts or ends on a synchronizer's first stage, and the last flop has a
 reset and takes no SRAM read data, so that every scan output is known after
-reset. In the layout of run r024, chain 0 ends on u_sincos_table/lo_cos[5].
+reset. In the layout of run r025, chain 0 ends on u_sincos_table/lo_cos[5].
 The clock gates take scan_en on their test enable, and the synchronized
 resets are held inactive while scan_mode is high.
 
@@ -341,7 +342,7 @@ because the drops of the block and the chip grid add. It applies at the
 workload's activity, with 8 mW for each SRAM.
 
 =============================================  =============  ==========================
-Figure                                         Limit          Run r024 (whole sign-off)
+Figure                                         Limit          Run r025 (whole sign-off)
 =============================================  =============  ==========================
 Static IR drop, worst of VPWR and VGND         3%             0.38% (6.79 mV)
 Block power                                                   155.7 mW
@@ -364,10 +365,10 @@ GDS        bolsena_dcr.gds               Layout with fill cells, with the     DR
                                          cells' and SRAMs' GDS merged         which reads the same file
 LEF        bolsena_dcr.lef               Abstract of the final database,      ``make check-views``: size and
                                          signal pins on met2 and met3,        pins against the final DEF
-                                         supply pins on met5                  (passed in run r024)
+                                         supply pins on met5                  (passed in run r025)
 Liberty    bolsena_dcr_ss_100C_1v60.lib  Timing model of mode func at each    ``make check-views``: every arc
            bolsena_dcr_ff_n40C_1v95.lib  corner, with propagated clocks and   within 25 ps of flat timing on the
-                                         that corner's SPEF, without the      final database (run r024: 208 arcs
+                                         that corner's SPEF, without the      final database (run r025: 208 arcs
                                          chip's input drivers                 a corner within 19.8 ps)
 Netlist    bolsena_dcr.v                 Final netlist with scan and clock    Scan shift through every chain and
                                          trees, without supplies and without  the four-state reset check

@@ -340,3 +340,19 @@ reach.
      - 0
      - 86,133
      - 1,077,353
+   * - r025 ECO guides
+     - r023's route, ECO stage and routes at 83e45d2
+     - ECO stage on r023's routed database with the changed nets' guides
+       mended: box guides stopped in the router's guide-tile iterations,
+       a trunk route lost with a short across an SRAM, then trunk guides
+       off the SRAMs (58 nets), ECO route 0 router violations in 83 min,
+       antenna stage 3 nets to 0; recorded sign-off SIGNOFF OPEN
+       (setup -0.437 ns in func at ss, slew and capacitance on two wire
+       buffers' nets); spread 0.528 ns
+     - -0.437 (sign-off, func)
+     - -1.3
+     - +0.037
+     - none
+     - 0
+     - 86,133
+     - 1,077,411

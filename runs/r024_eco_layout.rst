@@ -163,13 +163,15 @@ by 0.583 ns. The worst path, to u_irls/u_lane/total[77] at -0.612 ns, now
 starts at u_irls/state[15] and runs through the fan-out net listed above.
 The ECO stage removed the wires of 572 nets, but its incremental global
 route rerouted 78 of them (GRT-0009, "rerouting 78 nets"), and 7 more got
-box guides in the ECO route. The others kept the guides of the first
-route while their cells were resized or moved by up to 28.9 um, so the
-detailed route worked from guides that no longer fit their pins. A probe
-on the final database removed the wires of the 21 grown nets and opened
-an incremental global route, which again rerouted none of them ("rerouting
-0 nets"); it was stopped before its detailed route. The guides of such
-nets are therefore the first thing to mend.
+box guides in the ECO route. A probe on the final database removed the wires of the 21 grown nets and
+opened an incremental global route, which rerouted none of them
+("rerouting 0 nets"); it was stopped before its detailed route. This run
+read the cause as stale guides on the nets that the global route left
+alone. Run r025 compared the guides of the patch with those of the first
+route and found the reverse: the grown nets are among the 78 that the
+session's global route rerouted, and it sent them far round
+(u_ring/u_regs/_1173_ from a box of 138 by 7 um to one of 290 by 455 um;
+runs/r025_eco_guides.rst).
 
 6. Sign-off
 ===========
@@ -225,8 +227,5 @@ Slew and capacitance (sign-off)     pass            pass            fail
 The run meets the spread limit, the four-state check, the output budgets
 and the antenna rule, but setup is worse than in either earlier run, and
 slew and capacitance fail where both passed. Both come from the nets that
-the ECO route laid long, and neither is mended here. The next step is to
-give every net that the ECO stage changes fresh guides (the reconnection
-in reroute_net does not make the incremental global route take a net
-whose wires were removed) and to limit how far legalization moves resized
-cells. Neither was tried in this run.
+the ECO route laid long, and neither is mended here. The guides of the
+changed nets were mended in run r025.
