@@ -106,13 +106,21 @@ step_done "first global route"
 # Repair on global-route parasitics
 # ==================================================================
 
+# The incremental routes of the repairs take their changes with few
+# rip-up rounds, and can leave tiles over capacity beside the new and
+# moved cells. The router then stops the stage (GRT-0232) unless
+# congestion is allowed. These routes serve the repairs' parasitics
+# alone: the final route below routes the design again from scratch and
+# stops the stage if any overflow remains, so the incremental routes
+# allow congestion and report it.
+
 estimate_parasitics -global_routing
 repair_design -max_utilization $repair_utilization -slew_margin $slew_margin -cap_margin $cap_margin
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion -verbose
 step_done "electrical repair"
 
 estimate_parasitics -global_routing
@@ -123,7 +131,7 @@ mend_hold $hold_delay_cell $hold_margin $hold_setup_cost $hold_mend_rounds globa
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion -verbose
 step_done "timing repair"
 
 # ==================================================================
