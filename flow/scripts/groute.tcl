@@ -106,14 +106,12 @@ step_done "first global route"
 # Repair on global-route parasitics
 # ==================================================================
 
-# The incremental routes of the repairs take their changes with few
-# rip-up rounds, and can leave tiles over capacity beside the new and
-# moved cells. The router then stops the stage (GRT-0232) unless
-# congestion is allowed. These routes serve the repairs' parasitics
-# alone: the final route below routes the design again from scratch and
-# stops the stage if any overflow remains, so the incremental routes
-# allow congestion and report it.
-
+# The incremental route after slew and capacitance repair takes its
+# changes with one pass of the router and may leave tiles over capacity
+# beside the new and moved cells; without congestion allowed the router
+# stops the stage there (GRT-0232). That route serves the parasitics of
+# the timing repair alone, and the route from scratch after the timing
+# repair clears what it leaves.
 estimate_parasitics -global_routing
 repair_design -max_utilization $repair_utilization -slew_margin $slew_margin -cap_margin $cap_margin
 
@@ -129,9 +127,14 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
     -max_utilization $repair_utilization
 mend_hold $hold_delay_cell $hold_margin $hold_setup_cost $hold_mend_rounds global_routing
 
-global_route -start_incremental
+# The timing repair's changes are routed from scratch. An incremental
+# route can leave overflow beside the new buffers that its rip-up rounds
+# do not clear, and antenna repair's own incremental routes then spend
+# their rip-up rounds on it. Antenna repair starts from routes without
+# overflow, so this route stops the stage if any remains.
 detailed_placement
-global_route -end_incremental -allow_congestion -verbose
+global_route -congestion_iterations $groute_iterations \
+    -congestion_report_file $flow_dir/reports/5_1_congestion_repair.rpt -verbose
 step_done "timing repair"
 
 # ==================================================================
@@ -168,7 +171,7 @@ foreach net [$block getNets] {
 }
 puts "Clock nets on the wide rule: $wide_nets"
 
-# The incremental routes after repair can leave tiles over capacity.
+# Antenna repair's incremental routes can leave tiles over capacity.
 # The design is routed again from scratch, and this route stops the
 # stage if overflow remains.
 global_route -congestion_iterations $groute_iterations \
