@@ -356,3 +356,20 @@ reach.
      - 0
      - 86,133
      - 1,077,411
+   * - r026 clean checkout
+     - 1a1a5cd, global-route stage at 62335c8 and ba339d1
+     - make signoff from a clean checkout: the global-route stage of
+       1a1a5cd stopped with GRT-0232 in the incremental route after timing
+       repair (four routing cells over capacity beside the coefficient
+       SRAM); with congestion allowed there (62335c8) the stage ended in 3 h
+       58 min without overflow and the repair stage stopped on a diode
+       against a conb_1 tie's padding (DPL-0033); routed from scratch
+       (ba339d1) the stage was in hold repair when the run stopped; no
+       sign-off
+     - -3.263 (global routes after setup repair, func)
+     - -17.0
+     - +0.100
+     - none (62335c8)
+     - -
+     - 86,133
+     - -
