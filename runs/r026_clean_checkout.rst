@@ -46,8 +46,7 @@ the worst slack in func at ss from -5.033 to -3.185 ns (377 buffers, 699
 cells resized, worst endpoint u_irls/u_lane/total[70]), and hold repair and
 the stage's own hold mending left +0.101 ns at ff. The incremental route
 that takes the timing repair's changes then ran its rip-up passes for
-about 50 minutes and stopped the stage as reported from the clean
-checkout::
+about 50 minutes and stopped the stage::
 
     [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
     Error: groute.tcl, 126 GRT-0232
