@@ -122,7 +122,9 @@ if {$unrouted} {
 # of the repairs, it left their incremental route congested (GRT-0116)
 # or their parasitics invalid (EST-0104), so it comes last.
 set locked [lock_unchanged [masters]]
+set guards [guard_ties]
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+release_ties $guards
 unlock $locked
 
 check_placement -verbose

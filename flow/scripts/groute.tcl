@@ -143,7 +143,9 @@ step_done "timing repair"
 
 # The margin makes the repair protect nets that the router lengthens
 # later, which check_antennas alone would pass here.
+set guards [guard_ties]
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+release_ties $guards
 check_placement -verbose
 global_connect
 step_done "antenna repair"

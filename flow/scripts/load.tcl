@@ -179,3 +179,72 @@ proc separate_net_names {} {
     puts "separate_net_names: $renamed nets renamed"
     return $renamed
 }
+
+# The detailed placer legalizes repair_antennas' diodes without the
+# padding of the cells around them, so a diode can land against a tie
+# cell's side, which check_placement then rejects. Ahead of an antenna repair each free site
+# that a tie cell's padding keeps gets a fixed one-site tap cell as a
+# guard, and the guards are removed after the repair. Returns the guards.
+proc guard_ties {} {
+    global site_width
+    set block [ord::get_db_block]
+    set site  [um $site_width]
+    set guard_master [[ord::get_db] findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
+    # Occupied sites of each row, by the row's y
+    set occupied [dict create]
+    set ties {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set y   [$box yMin]
+        for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site} {
+            dict set occupied $y,$x 1
+        }
+        if {[$master getName] eq "sky130_fd_sc_hd__conb_1"} {
+            lappend ties $inst
+        }
+    }
+    # Rows by y; the SRAMs split a row into several
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set guards {}
+    foreach tie $ties {
+        set box [$tie getBBox]
+        set y   [$box yMin]
+        if {![dict exists $rows $y]} {
+            continue
+        }
+        foreach x [list [expr {[$box xMin] - $site}] [$box xMax]] {
+            set in_row 0
+            foreach span [dict get $rows $y] {
+                lassign $span row_x0 row_x1
+                if {$x >= $row_x0 && $x + $site <= $row_x1} {
+                    set in_row 1
+                }
+            }
+            if {!$in_row || [dict exists $occupied $y,$x]} {
+                continue
+            }
+            set guard [odb::dbInst_create $block $guard_master "tie_guard_[llength $guards]"]
+            $guard setOrient [$tie getOrient]
+            $guard setLocation $x $y
+            $guard setPlacementStatus FIRM
+            dict set occupied $y,$x 1
+            lappend guards $guard
+        }
+    }
+    puts "guard_ties: [llength $guards] guards beside [llength $ties] tie cells"
+    return $guards
+}
+
+proc release_ties {guards} {
+    foreach guard $guards {
+        odb::dbInst_destroy $guard
+    }
+}
