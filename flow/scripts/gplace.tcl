@@ -76,11 +76,10 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # repair_design spends hours on the scan enable and reset nets, each
 # with some 14,000 loads, because it estimates the whole net again after
-# every buffer. Those nets get buffer trees by location first, from a
-# quick initial placement, and each tie cell is copied to its loads.
+# every buffer. Those nets get buffer trees by location once the cells
+# are placed (below), and each tie cell is copied to its loads here.
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
-global_placement -skip_nesterov_place -density $place_density
 
 proc is_clock_net {net} {
     foreach iterm [$net getITerms] {
@@ -143,13 +142,6 @@ proc split_net {net} {
     }
 }
 
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [llength [$net getITerms]] <= 4 * $fanout_group || [is_clock_net $net]} {
-        continue
-    }
-    puts "Buffer tree for [$net getName], [llength [$net getITerms]] pins"
-    split_net $net
-}
 
 # ==================================================================
 # Global placement
@@ -159,10 +151,23 @@ foreach net [$block getNets] {
 # had not finished its first pass after 28 minutes at this size, against
 # 75 s for the whole wirelength-driven run. Timing is repaired after
 # placement instead (run r005). GPL_TIMING_DRIVEN=1 brings it back.
+# The placement is routability-driven, since the overflow iterations of
+# global routing send nets far round any band that pattern routing
+# leaves over capacity, and setup repair cannot undo such detours.
 if {[info exists ::env(GPL_TIMING_DRIVEN)] && $::env(GPL_TIMING_DRIVEN)} {
-    global_placement -timing_driven -density $place_density
+    global_placement -timing_driven -routability_driven -density $place_density
 } else {
-    global_placement -density $place_density
+    global_placement -routability_driven -density $place_density
+}
+
+# The buffer trees are grouped on the placed loads, so that each branch
+# net serves neighbours.
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] <= 4 * $fanout_group || [is_clock_net $net]} {
+        continue
+    }
+    puts "Buffer tree for [$net getName], [llength [$net getITerms]] pins"
+    split_net $net
 }
 
 # ==================================================================
