@@ -113,6 +113,56 @@ proc group_stages {name} {
     return $ordered
 }
 
+# A late group's delay stages: the clock stage put a chain of them on
+# each net that feeds the group's leaves, behind its clock gates, and the
+# ECO stage extends or shortens every chain alike. Returns the chains,
+# each from the gate side.
+proc late_chains {name} {
+    set stages {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^clk_smp_${name}_(delay\\d+_\\d+|eco\\d+_\\d+)\$" [$inst getName]]} {
+            lappend stages $inst
+        }
+    }
+    set chains {}
+    foreach inst $stages {
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [$driver getInst] in $stages} {
+            continue
+        }
+        set chain [list $inst]
+        while {1} {
+            set next {}
+            foreach iterm [[[[lindex $chain end] findITerm X] getNet] getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getInst] in $stages} {
+                    set next [$iterm getInst]
+                }
+            }
+            if {$next eq ""} {
+                break
+            }
+            lappend chain $next
+        }
+        lappend chains $chain
+    }
+    return $chains
+}
+
+# The load pins behind the last stage of each chain
+proc late_chain_ends {chains} {
+    set ends {}
+    foreach chain $chains {
+        set pins {}
+        foreach iterm [[[[lindex $chain end] findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        lappend ends $pins
+    }
+    return $ends
+}
+
 # Each early group's stages sit between the mux and its tap. A group
 # whose mean arrival at ss is off its target by more than the tolerance
 # gains or loses whole stages, coarse ones first, on the delays measured
@@ -123,7 +173,7 @@ proc group_stages {name} {
 # Stage numbers go on from those of an earlier round
 set eco_stage 0
 foreach inst [$block getInsts] {
-    if {[regexp {^clk_smp_.*_eco(\d+)$} [$inst getName] match number]} {
+    if {[regexp {^clk_smp_.*_eco(\d+)(_\d+)?$} [$inst getName] match number]} {
         set eco_stage [expr {max($eco_stage, [scan $number %d] + 1)}]
     }
 }
@@ -143,7 +193,22 @@ foreach group [dict get $plan groups] {
     if {$capped ? ($error <= 0 && -$error < $fine_delay) : abs($error) <= $arrival_tolerance} {
         continue
     }
-    set tap [$block findInst clk_smp_${name}_trunk0]
+    # The group's delay stages lie in chains: one between the mux and the
+    # tap of an early group, one on each net that feeds the leaves of a
+    # late group. A stage is added at the load end of every chain, or
+    # the stage of the cell nearest that end is taken out of every chain.
+    set late [expr {[dict get $group direction] eq "late"}]
+    if {$late} {
+        set chains [late_chains $name]
+        set ends   [late_chain_ends $chains]
+    } else {
+        set chains [list [group_stages $name]]
+        set ends   [list [list [sta::find_pin clk_smp_${name}_trunk0/A]]]
+    }
+    if {![llength $ends]} {
+        puts "  $name: no delay stages to change"
+        continue
+    }
     if {$error < 0} {
         foreach cell [list $coarse_cell $fine_cell] {
             if {![dict exists $stage_delay $cell]} {
@@ -154,12 +219,17 @@ foreach group [dict get $plan groups] {
             # nearer side of it, or short of a limit
             while {(($cell eq $coarse_cell || $capped) && -$error >= $delay)
                    || ($cell eq $fine_cell && !$capped && -$error > $delay / 2.0)} {
-                set stage_name clk_smp_${name}_eco$eco_stage
-                insert_buffer -buffer_cell $cell -load_pins [list [sta::find_pin [$tap getName]/A]] \
-                    -buffer_name $stage_name -net_name ${stage_name}_net
+                set branch 0
+                foreach pins $ends {
+                    set stage_name clk_smp_${name}_eco$eco_stage[expr {$late ? "_$branch" : ""}]
+                    insert_buffer -buffer_cell $cell -load_pins $pins \
+                        -buffer_name $stage_name -net_name ${stage_name}_net
+                    incr branch
+                }
                 set error [expr {$error + $delay}]
+                puts [format "  added clk_smp_%s_eco%d (%s) on %d chains, %+.3f ns expected" \
+                          $name $eco_stage $cell [llength $ends] $error]
                 incr eco_stage
-                puts [format "  added %s (%s), %+.3f ns expected" $stage_name $cell $error]
             }
         }
     } else {
@@ -168,26 +238,37 @@ foreach group [dict get $plan groups] {
                 continue
             }
             set delay [dict get $stage_delay $cell]
-            foreach inst [lreverse [group_stages $name]] {
-                if {[[$inst getMaster] getName] ne $cell} {
-                    continue
-                }
-                if {!(($cell eq $coarse_cell && $error >= $delay)
-                      || ($cell eq $fine_cell && ($capped ? $error > 0 : $error > $delay / 2.0)))} {
-                    break
-                }
-                set input  [[$inst findITerm A] getNet]
-                set output [[$inst findITerm X] getNet]
-                foreach iterm [$output getITerms] {
-                    if {[$iterm isInputSignal]} {
-                        $iterm disconnect
-                        $iterm connect $input
+            while {($cell eq $coarse_cell && $error >= $delay)
+                   || ($cell eq $fine_cell && ($capped ? $error > 0 : $error > $delay / 2.0))} {
+                # The stage of this cell nearest the load end of each chain
+                set found {}
+                foreach chain $chains {
+                    foreach inst [lreverse $chain] {
+                        if {[[$inst getMaster] getName] eq $cell} {
+                            lappend found $inst
+                            break
+                        }
                     }
                 }
+                if {[llength $found] < [llength $chains]} {
+                    break
+                }
+                foreach inst $found {
+                    set input  [[$inst findITerm A] getNet]
+                    set output [[$inst findITerm X] getNet]
+                    foreach iterm [$output getITerms] {
+                        if {[$iterm isInputSignal]} {
+                            $iterm disconnect
+                            $iterm connect $input
+                        }
+                    }
+                    puts [format "  removed %s (%s)" [$inst getName] $cell]
+                    odb::dbInst_destroy $inst
+                    odb::dbNet_destroy $output
+                }
                 set error [expr {$error - $delay}]
-                puts [format "  removed %s (%s), %+.3f ns expected" [$inst getName] $cell $error]
-                odb::dbInst_destroy $inst
-                odb::dbNet_destroy $output
+                puts [format "  %s: %+.3f ns expected" $name $error]
+                set chains [expr {$late ? [late_chains $name] : [list [group_stages $name]]}]
             }
         }
     }
