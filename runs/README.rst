@@ -373,3 +373,19 @@ reach.
      - -
      - 86,133
      - -
+   * - r027 placement
+     - 6bacb48 (placement, tie guards), ECO stage at 494a8cf
+     - global-route detours traced to an overflow band over the estimator;
+       routability-driven placement with buffer trees on the placed loads
+       (byte-identical placement and clock-stage databases from a clean
+       clone); global-route stage 24 min without overflow, repair stage
+       on global routes -0.483 ns func, detailed route 52 min to 0
+       violations, ECO stage and route 0 router violations, antenna stage
+       routing at the stop; no sign-off
+     - -0.127 (extracted, first route, func)
+     - -0.1
+     - +0.116
+     - none
+     - 0
+     - -
+     - 1,034,686 (repair stage)
