@@ -380,10 +380,11 @@ reach.
        (byte-identical placement and clock-stage databases from a clean
        clone); global-route stage 24 min without overflow, repair stage
        on global routes -0.483 ns func, detailed route 52 min to 0
-       violations, ECO stage and route 0 router violations, antenna stage
-       routing at the stop; no sign-off
-     - -0.127 (extracted, first route, func)
-     - -0.1
+       violations, ECO stage, its route and the antenna stage 0 router
+       violations and 3 antenna nets, final stage; GDS being written at
+       the stop; no sign-off
+     - -0.276 (final database, flow timing, func)
+     - -0.3
      - +0.116
      - none
      - 0

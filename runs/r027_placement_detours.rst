@@ -239,28 +239,37 @@ Its two antenna rounds (diodes, then the whole route again) left 26
 and then 8 nets over the ratios with 0 router violations; the ECO route
 stage took 52 minutes. The antenna stage (commit 494a8cf's scripts) found
 10 antenna violations on those wires, placed 91 diodes and routed 10 nets
-again. Its route reached 0 router violations, and its first antenna round
-left 5 nets over the ratios (0 router violations); the second round was
-routing when the working session ended, so the antenna stage, the final
-stage, the GDS and the sign-off of this layout were not reached. The
-databases up to the ECO stage's are kept in the clone's build folder.
+again. Its route and two antenna rounds (35 minutes) ended with 0 router
+violations and 3 nets over the ratios on the routed wires. The final
+stage (4.4 min) then reported, on extracted parasitics::
+
+    setup wns ss func ns       -0.276  (TNS -0.3)
+    setup wns ss ns            -0.276  (all modes)
+    hold wns ff ns             +0.116
+    clk_smp nominal ss ns      3.460   (3.206 to 3.735)
+    clk_smp spread ss ns       0.529
+    port registers from mean   0.223 ns at ss
+    history_read off plan      -0.035 ns at ss
+
+The GDS was being written when the working session ended; the sign-off
+of this layout was not reached. The databases are kept in the clone's
+build folder.
 
 6. Open
 =======
 
 * ``make signoff`` from a clean checkout has not yet run to its end: the
-  layout of this run reached the antenna stage's route. No sign-off of it
+  layout of this run reached the final stage and the GDS. No sign-off of it
   exists, and runs/signoff.csv still holds run r025's record, which the
   committed flow does not rebuild.
-* Setup on extracted parasitics of the first route: -0.127 ns in func at
-  ss before the ECO stage; its value after the ECO stage's repairs and
-  routes is not measured yet (the final stage reports it).
-* Spread at ss 0.624 ns on the first route against the limit of 0.6 ns;
-  the ECO stage's early-leaf rule added no stage (floor 3.189 ns, the
-  earliest register at 3.114 ns), so the spread may miss at the final
-  stage.
-* Nominal insertion 3.453 ns at ss on the first route, under the 3.5 ns
-  of the pending row, not yet measured on the final database.
+* Setup in func at ss on the final database (flow timing): -0.276 ns,
+  against -0.127 ns on the first route before the ECO stage; its worst
+  paths were not read this run. The sign-off's figure is not known.
+* Antennas: 3 nets over the ratios after the antenna stage's rounds (flow
+  check); the sign-off's antenna check was not run.
+* Spread 0.529 ns and nominal insertion 3.460 ns at ss on the final
+  database (flow figures, limits 0.6 and 3.5 ns), not yet judged by the
+  sign-off.
 * The flow's constraints time scan inputs (SCD) at the functional clock
   with scan_en free, so u_history/captured[3]/SCD (-0.664 ns on global
   routes, -0.13 ns on the ECO's estimates) stays a flow-timing miss that
